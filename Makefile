@@ -13,6 +13,7 @@ all: bench place
 
 include tb/bench.mk
 include model/model.mk
+include model/refmodel.mk
 include flow/flow.mk
 
 clean:

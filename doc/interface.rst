@@ -184,14 +184,19 @@ After a gpu_clk reset the decoder is IDLE, so packets left over from a
 dropped pass are discarded until the next SETUP_SURFACE. A pass setup that
 is not complete when the reset comes is dropped with the rest.
 
+A packet that waits is held in the decoder's input buffer, which holds
+three packets, and ``cmd_ready`` falls once that buffer is full.
+
 2.2 Pass slots
 --------------
 
 Two passes can be open at once, in slots 0 and 1. SETUP_SURFACE takes the
 free slot (slot 0 when both are free), and the pass that was opened first is
-the older. When both slots are open, a SETUP_SURFACE waits with
-``cmd_ready`` low until the older pass's slot frees. A slot frees when its
-fence write has been acknowledged and its bitmap has been cleared.
+the older. When a PASS_END is accepted while both slots are taken,
+``cmd_ready`` is 0 from the next cycle until the older pass's slot frees, so
+no packet after that PASS_END, and in particular no third SETUP_SURFACE, is
+accepted before then. A slot frees when its fence write has been
+acknowledged and its bitmap has been cleared.
 
 3 Data formats
 ==============
@@ -288,13 +293,13 @@ Bytes        Content
 For tile (x, y) the tile index is 128y + x. The table below lists the writes
 of one tile, issued in this order, all with the AXI ID the tile holds.
 
-==============  ======================================  =======================
-Write           Address                                 Beats
-==============  ======================================  =======================
-Payload, first  surface base + 1024 x index             min(n, 16)
-Payload, second surface base + 1024 x index + 512       n - 16, only if n > 16
-Descriptor      descriptor base + 32 x index            1
-==============  ======================================  =======================
+===============  ======================================  =======================
+Write            Address                                 Beats
+===============  ======================================  =======================
+Payload, first   surface base + 1024 x index             min(n, 16)
+Payload, second  surface base + 1024 x index + 512       n - 16, only if n > 16
+Descriptor       descriptor base + 32 x index            1
+===============  ======================================  =======================
 
 Here n is the payload length. A tile takes an ID from a pool of 64 when its
 first burst issues, and the ID returns to the pool when the tile retires. A

@@ -3,9 +3,9 @@
 .. Unit boundaries inside oilbird_rsv
 .. ======================================================================
 
-=========================
+===========================
 Oilbird-RSV unit interfaces
-=========================
+===========================
 
 The top level ``oilbird_rsv`` joins the units through the signals listed
 here. Every unit in the gpu_clk domain takes ``clk`` and ``rst_n``, the
@@ -100,30 +100,36 @@ as they reach the head, ahead of tiles.
 The datapath holds the ingress buffer, the resolve lanes, the CRC, the
 compressor, the beat packer and the staging buffer.
 
-=========================  ====  =====  =======================================
-Signal                     Dir   Width  Description
-=========================  ====  =====  =======================================
-xb_rsp_*                   pins         Crossbar ingress
-read_tag_valid, read_tag,  in/out       Popped at the first beat of each tile
+=========================  ======  =====  =======================================
+Signal                     Dir     Width  Description
+=========================  ======  =====  =======================================
+scan_en                    in      1      Test enable of the datapath's clock
+                                          gates
+xb_rsp_*                   pins           Crossbar ingress
+read_tag_valid, read_tag,  in/out         Popped at the first beat of each tile
 read_tag_pop
-staging_free               out   4      Free slots of 14
-staging_reserve            in    1      Pulse from the scheduler
-done_valid                 out   1      Oldest tile fully staged
-done_tag                   out   16     Its tag
-done_beats                 out   6      Its payload length, 2 to 32
-done_ready                 in    1      The master took the tile
-stage_read                 in    1      Read one beat of the oldest staged tile
-stage_beat                 in    6      Beat 0 to 31 of the payload, 32 for
-                                        the descriptor
-stage_data_valid           out   1      Three cycles after stage_read
-stage_data                 out   256    The beat read
-stage_release              in    1      Pulse: the oldest staged tile is read
-                                        out; its slot frees
-=========================  ====  =====  =======================================
+staging_free               out     4      Free slots of 14
+staging_reserve            in      1      Pulse from the scheduler
+done_valid                 out     1      Oldest tile fully staged
+done_tag                   out     16     Its tag
+done_beats                 out     6      Its payload length, 2 to 32
+done_ready                 in      1      The master took the tile
+stage_read                 in      1      Read one beat of the oldest staged tile
+stage_beat                 in      6      Beat 0 to 31 of the payload, 32 for
+                                          the descriptor
+stage_data_valid           out     1      Three cycles after stage_read
+stage_data                 out     256    The beat read
+stage_release              in      1      Pulse: the oldest staged tile is read
+                                          out; its slot frees
+=========================  ======  =====  =======================================
 
 Staged tiles are read out in the order they were reserved. Slot k of 14 is
 bank k mod 2, slot k/2 within the bank, at word 33 x (k/2) + beat. Reads of
-a bank take priority over the packer's writes.
+a bank take priority over the packer's writes. A stage_read in the cycle of
+stage_release still reads the tile being released. A tile's beats can be
+read from the first cycle in which done_valid shows it. A tile is the 32
+beats up to and including the one with xb_rsp_last, and its tag is taken
+from read_tag when its first beat leaves the ingress port register.
 
 3.5 axi_write_master and write_tracker
 --------------------------------------

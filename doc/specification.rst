@@ -1,0 +1,575 @@
+.. ======================================================================
+.. specification.rst
+.. Design, floorplan, clocking and budgets of oilbird_rsv
+.. ======================================================================
+
+===========================
+Oilbird-RSV specification
+===========================
+
+1 Design
+========
+
+Oilbird-RSV is the tile resolve and fence unit of a phone GPU. At the end of
+a pass it takes the dirty 16x16 tiles of the eight shader cores, fetches each
+tile from the GPU crossbar, averages its four samples per pixel, compresses
+each 4x4 block per channel and writes the result to memory through a 256-bit
+AXI4 write master. A descriptor holding the block codes and the CRC-32 of the
+resolved tile is written beside each tile for the display path. When every
+tile of a pass has been acknowledged, the unit writes the pass's bitmap of
+written tiles and then its fence record.
+
+The block is flat, with one level (``oilbird_rsv``), and is built in ASAP7
+for 943 ps at the SS corner (0.63 V, 100 C). It has about 50,000 cells and
+14 SRAM macros. Ports, packets, memory formats and ordering rules are given
+in *Oilbird-RSV interface*, and the signals between units in *Oilbird-RSV
+unit interfaces*. This document does not repeat them.
+
+1.1 Units
+---------
+
+The units are listed below in data-flow order.
+
+==================  ===========================  ===============================================
+Unit                Module                       Function
+==================  ===========================  ===============================================
+Command decoder     ``command_decoder``          Decodes packets, holds two pass slots, appends
+                                                 tile entries to the lists
+Tile lists          ``tile_list`` (x8)           One 64-entry FIFO per core, prefetched head
+Store scheduler     ``store_scheduler``          Older pass first, round-robin over cores,
+                                                 issue rule, crossbar request, read-tag queue
+Ingress buffer      ``ingress_buffer``           Port register and skid for 1,024-bit beats,
+                                                 split into lane groups
+Resolve lanes       ``resolve_lane`` (x LANES)   One pixel per lane per cycle
+Tile CRC            ``tile_crc``                 CRC-32 over the resolved pixels, 32 x LANES
+                                                 bits per cycle
+Compressor          ``block_compressor``         Block assembly, minimum, delta width, raw
+                                                 fallback
+Beat packer         ``beat_packer``              Packs the fields into 256-bit beats, builds
+                                                 the descriptor
+Staging buffer      ``staging_buffer``           Two ping-pong banks of seven tile slots
+AXI write master    ``axi_write_master``         AW and W output queues, ID pool, burst
+                                                 sequence
+Write tracker       ``write_tracker``            Per-ID burst counts, retirement, bitmaps,
+                                                 pass completion, fence record
+Timestamp           ``timestamp_counter``,       64-bit count on ref_clk, Gray-coded,
+                    ``timestamp_capture``        captured in gpu_clk
+==================  ===========================  ===============================================
+
+SRAMs, clock gates, reset synchronizers and bit synchronizers are reached
+only through the wrappers ``sram_64x28``, ``sram_256x128``, ``clock_gate``,
+``reset_sync`` and ``bit_sync``. The ingress buffer, lanes, CRC, compressor,
+packer and staging buffer sit under ``tile_datapath``.
+
+1.2 Pipeline
+------------
+
+Every unit is a registered pipeline for the 943 ps cycle. The stage count
+inside a unit is chosen by its RTL. The stages and latencies that other
+units depend on are listed below.
+
+==================  ==========================================================
+Unit                Registered stages and fixed latencies
+==================  ==========================================================
+Command decoder     Pin register with skid, so ``cmd_ready`` comes from a
+                    register. Decode is registered before the list write.
+Tile lists          The SRAM wrapper registers the request, and read data
+                    appear two cycles later. The head entry is prefetched
+                    into a register. A write goes first on a conflict.
+Store scheduler     Requests are gated by the head's issue enable before
+                    the round-robin. The pick is registered and enters a
+                    two-entry ``xb_req`` output queue. The read-tag queue
+                    holds at least 14 tags.
+Ingress buffer      Pin register and skid. ``xb_rsp_ready`` comes from a
+                    register.
+Resolve lanes       One stage: four 8-bit adds per channel and the rounding
+                    shift.
+Tile CRC            The data term is pipelined ahead. The state feedback
+                    closes in one cycle.
+Compressor          A block is complete every 16/LANES cycles. Minimum,
+                    width and code are spread over registered stages.
+Beat packer         The field shifter is split over stages. The descriptor
+                    is written as beat 32 of the tile's slot.
+Staging buffer      ``stage_data`` is valid three cycles after
+                    ``stage_read``. A read wins over a write on one bank.
+AXI write master    AW and W pins are driven from the heads of two-entry
+                    output queues. The B port is registered at the pin.
+Write tracker       The per-ID count update is one cycle. Retirements pass
+                    through a retire queue to a bitmap read-modify-write
+                    with forwarding to a following update of the same row.
+Timestamp           Two-flop ``bit_sync`` on the Gray bus and the valid
+                    flag, then Gray-to-binary and the capture register.
+==================  ==========================================================
+
+1.3 Memories
+------------
+
+The unit has the fourteen SRAMs below. Each wrapper registers ``ce``,
+``we``, ``addr`` and ``wdata`` next to the macro.
+
+====================  ===================  ==========  ==============================
+Instance              Macro                Size        Contents
+====================  ===================  ==========  ==============================
+Tile list 0 to 7      ``fakeram7_64x28``   64 x 28     Tile-list entries
+Staging 0 and 1       ``fakeram_256x128``  256 x 128   Bank 0, low and high halves of
+                                                       a 256-bit beat
+Staging 2 and 3       ``fakeram_256x128``  256 x 128   Bank 1, likewise
+Bitmap 0 and 1        ``fakeram_256x128``  256 x 128   Bitmap of pass slot 0 or 1
+====================  ===================  ==========  ==============================
+
+The entry format is in *Oilbird-RSV unit interfaces*, section 2, and the
+staging slot layout in section 3.4. Staging uses 7 x 33 = 231 of the 256
+words of each bank. The bitmap row format is in *Oilbird-RSV interface*,
+section 3.7. The kit gives typical-only Liberty for these macros, so a 10%
+derate applies to them at every corner and every figure on their paths is
+an estimate. The kit has no simulation model of ``fakeram7_64x28``, and the
+project keeps its own behavioural models of both macros under ``tb/models``.
+
+1.4 Sizing parameter and throughput
+-----------------------------------
+
+The parameter LANES sets the pixels per cycle through the lanes, the CRC and
+the compressor. Values 4 to 8 are accepted and 8 is planned. The ingress,
+staging and AXI widths do not change with it. A tile takes 256/LANES cycles
+in the lanes (32 cycles at eight lanes, 64 at four).
+
+The W channel carries one 256-bit beat a cycle. A tile needs its payload
+(2 to 32 beats) and one descriptor beat, so at eight lanes a tile of up to
+31 payload beats keeps the lane rate and a fully raw tile takes 33 cycles.
+
+Each pass also costs the bitmap write-out and the fence. The 128 bitmap
+beats are read from one single-port macro at two 128-bit rows per beat, so
+the read-out takes 256 cycles and holds W for up to 256 cycles. The
+bitmap is then cleared in 256 more cycles on the same port. The clear does
+not use W, but the pass slot frees only after it. For a pass of P tiles
+whose mean W beats per tile (payload and descriptor) is B, the mean cycles
+per tile is therefore about the larger of 256/LANES and B + 257/P.
+
+The throughput goal is that tile_cycles x lanes / 256 is at most 1.05 on
+the testbench's sustained workload, which includes pass boundaries. The
+workload's content and its share of raw blocks are given in *Oilbird-RSV
+testplan*. Two examples show the margin at eight lanes. With P = 256 and
+every tile raw (B = 33) the ratio is 1.063, which misses the goal because
+W is the limit. With a quarter of the tiles raw and the rest near 16 beats
+(B about 21) W has slack and the lanes set the rate, so the ratio is close
+to 1.0.
+
+A third pass setup waits until the older slot frees, which takes at least
+512 cycles (read-out and clear) after the older pass's last tile response,
+plus the bitmap and fence response latencies. The lists (512 entries in
+all) keep the lanes busy with the younger pass's tiles in that time.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+===========  ==============  ===============  ==================================
+Clock        Period (func)   Period (scan)    Domain
+===========  ==============  ===============  ==================================
+gpu_clk      943 ps          10 ns            Everything but the timestamp
+                                              counter
+ref_clk      52.083 ns       10 ns            Timestamp counter, its Gray
+             (19.2 MHz)                       register and valid flag
+===========  ==============  ===============  ==================================
+
+The only crossing is the 64-bit Gray bus and its valid flag into
+``timestamp_capture``. The Gray bus carries a maximum delay of one gpu_clk
+period, with its clock latency ignored and its hold check removed. The
+reset inputs are asynchronous and carry a bounded maximum delay as well.
+
+The gpu_clk tree has its own balanced branch for the south band, whose
+registers are port registers and must land inside the sign-off port-skew
+window. That branch is aimed slightly early at FF so that input registers
+keep hold with zero external delay. The SRAM clock pins are tapped about
+60 ps ahead of the register leaves. LVT cells carry the flops and the clock
+tree.
+
+2.2 Resets
+----------
+
+Each domain has an active-low reset that is asserted asynchronously and
+released through a ``reset_sync`` after two edges. Functional registers use
+the synchronizer's output as a synchronous reset, so every one of them maps
+to a scan flop. Every ready and valid port is ANDed with that output, which
+falls asynchronously, so no port accepts a transfer from the moment its
+reset is asserted. What each reset does alone is listed below.
+
+===========  ===================================================================
+Reset        Effect when asserted alone
+===========  ===================================================================
+gpu_rst_n    The unit returns to idle and every pass and tile in flight is
+             dropped. The decoder is IDLE and discards packets until the next
+             SETUP_SURFACE. After the release both bitmaps are swept to zero in
+             256 cycles and ``cmd_ready`` stays low until the sweep ends. The
+             timestamp counter keeps running, and fences read 0 until the
+             capture first takes the count. The crossbar stop and the AXI port
+             must be reset at the same time.
+ref_rst_n    The count restarts at zero and the rest of the unit keeps running.
+             The reset reaches the counter through two more ref_clk flops, so
+             its assertion is timed. The valid flag clears first, and the count
+             and Gray register clear only once the registered flag is low. The
+             capture holds its last value while the synchronized flag is low.
+===========  ===================================================================
+
+The port behaviour in and after each reset is given in *Oilbird-RSV
+interface*, section 6.
+
+2.3 Modes
+---------
+
+The unit has the two timing modes below.
+
+============  =========  ===========  ==============================================
+Mode          scan_en    test_mode    Clocks and ports
+============  =========  ===========  ==============================================
+func          0          0            gpu_clk 943 ps, ref_clk 52.083 ns, port
+                                      budgets of section 5.3
+scan_shift    1          1            Both clocks 10 ns, every port 2.0 ns in and
+                                      out
+============  =========  ===========  ==============================================
+
+In scan_shift, ``test_mode`` passes ``rst_n_in`` straight through the reset
+synchronizers.
+
+2.4 Scan
+--------
+
+Every functional flop is a scan flop (SDFH, same drive and threshold as the
+flop it replaces). The asynchronous-clear flops of the reset synchronizers
+are not scanned. There are 16 gpu_clk chains of equal length (within one
+flop) and one ref_clk chain, following "Design-for-Testability of The
+Floating-Point DSP Processor", section III. The stitching step cuts the
+placed design into 16 regions of equal gpu_clk flop count. Each chain is
+filled from one region, has one clock and one edge, and is ordered by
+location.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and chain 16 is the
+ref_clk chain.
+
+No chain may end on the first stage of a ``bit_sync``, because that flop
+captures an asynchronous value and would drive ``scan_out`` directly. The
+SDFH cell has only a QN output, so every stage inverts. The chain list
+written by the flow records the inversions of each chain for the shift
+simulation. Spare flops join the chain of their region.
+
+2.5 Clock gating
+----------------
+
+Wide register banks are gated through ``clock_gate``, which the flow maps to
+the kit's ICG cell. The test enable of every gate is ``scan_en``, so every
+gated flop shifts. The flow's own constraints leave ``scan_en`` free rather
+than holding it at 1, so that shift paths behind gates are timed and their
+hold is repaired. The write tracker's spare flops sit on ungated leaves,
+because the B0 error flag must see every response.
+
+3 Floorplan
+===========
+
+3.1 Outline and core
+--------------------
+
+The outline is a 2:1 rectangle. Its core is sized from the planned cell
+area and 52% utilization, counted as cell area over core area less macro
+area. The derivation is given below.
+
+===================================  ==============  ================================
+Item                                 Value           Source
+===================================  ==============  ================================
+Cell area after scan                 7,500 um2       Plan estimate
+256x128 macro                        16.72 x 84 um   Kit LEF, six instances
+64x28 macro                          14.63 x 6 um    Kit LEF, eight instances
+Macro area                           9,129 um2       6 x 1,404.5 + 8 x 87.8
+Area left for cells                  14,423 um2      7,500 / 0.52
+Core area                            23,552 um2      Sum of the two lines above
+Core, 2:1                            217 x 108.5 um  Rounded up to 218 x 109 um
+Utilization at 218 x 109 um          51.3%           52.3% with 2% spare cells
+===================================  ==============  ================================
+
+The trial netlist's area replaces the 7,500 um2 estimate and sets the final
+core size.
+
+3.2 Macro placement
+-------------------
+
+The six 256x128 macros stand upright, flush with the north and east core
+edges, as three facing pairs. The two macros of a pair face each other
+with their pins across a channel of 14 um, so a pair is 47.4 um wide and
+the three pairs take the eastern 142.3 um of the core. From west to east
+they are staging bank 0, staging bank 1 and the bitmaps. The macros end
+25 um above the south edge.
+
+The eight 64x28 macros stand as a column flush with the west edge in the
+north-west corner, 48 um tall, with their pins facing east toward the
+decoder and the scheduler. Macros are found by instance pattern in the
+netlist, and every macro gets a keep-out halo.
+
+3.3 Pins
+--------
+
+The ingress and write-master buses share the south edge. Their order, west
+to east, is the crossbar stop's and is transcribed into a committed pin
+order file: ``xb_req``, ``xb_rsp`` lane by lane, ``axi_aw``, ``axi_w`` and
+``axi_b``. The command, clock, reset and test pins are placed on the west
+edge below the tile-list column, beside it rather than behind it. Signal
+pins use the layers whose pitch fits their count.
+
+3.4 Regions
+-----------
+
+The logic is spread so that no region is much denser than the average. The
+table below gives each region, its gross area before halos and the units
+planned for it. The cell figures are the unit estimates of section 8 at
+0.146 um2 a cell, so they are plan estimates. The trial netlist and placement replace
+them, and every region must stay at 60% or less.
+
+=================  ===============  ==========  ==========================================  ======  ======
+Region             Extent           Area (um2)  Units                                       Cells   Share
+=================  ===============  ==========  ==========================================  ======  ======
+South band         218 x 25 um      5,450       Port registers, ingress buffer, resolve     18,000  48%
+                                                lanes (each above its own ingress pins),
+                                                tile CRC, AW and W output queues, B port,
+                                                per-ID counts of the tracker
+West region        75.7 x 84 um     5,655       Compressor, command decoder, store          20,200  52%
+                   less tile lists              scheduler, tile-list control, timestamp
+Staging 0 and 1    2 x 14 x 84 um   2,352       Beat packer, each bank's register slice,    8,500   53%
+                                                staging control
+Bitmap channel     14 x 84 um       1,176       Retire queue, bitmap read-modify-write,     4,500   56%
+                                                write-out, fence record, AXI burst
+                                                sequence and ID pool
+=================  ===============  ==========  ==========================================  ======  ======
+
+The tile CRC is placed in the south band beside the lanes that feed it.
+In the west region it would raise that region to 64%. The south half is
+expected to be the most congested part of the block, and congestion is
+judged at global route.
+
+3.5 Spare cells
+---------------
+
+About 2% of the cell area (150 um2) is spare. The spares come in mixed
+groups of NAND2, NOR2, INV, AOI21, OAI21, XOR2, BUF, TIEHI and TIELO cells
+and two scan flops, on a grid across the core that is denser near the
+scheduler and the tracker. Logic spares have their inputs tied. Spare flops
+sit on the nearest clock leaf, and those near the tracker on ungated
+leaves.
+
+4 Power
+=======
+
+4.1 Grid
+--------
+
+The supply enters from the chip's bump array over the block, with VDD and
+VSS bumps each at a 40 um pitch on M9. Sign-off feeds the grid at those
+points. The grid is built from the layers below.
+
+===========  ================================================================
+Layers       Use
+===========  ================================================================
+M1, M2       Standard-cell rails
+M5, M6       Straps at the platform's pitch, also strapping the macros' M4
+             supply pins
+M7           Straps spaced to leave signal tracks, since M7 is the top
+             signal layer
+M8, M9       Mesh under the bumps
+===========  ================================================================
+
+4.2 Static IR drop
+------------------
+
+The limit is 3% of the supply on each rail (21 mV at the typical corner's
+0.70 V), analysed at the power of the sustained workload with 4 mW added
+for each 256x128 macro and 1 mW for each 64x28. The macros alone draw
+32 mW, about 46 mA. The block is one level, so the whole limit is spent
+inside it, from the bumps down to the cell pins. The core holds about 15
+bumps of each supply. The planned split of the 21 mV is listed below.
+
+=================================  ==========
+Part of the path                   Budget
+=================================  ==========
+Bump to M8 and M9 mesh             3 mV
+M7 to M5 straps and vias           7 mV
+M4 to M1 vias and rails            11 mV
+=================================  ==========
+
+5 Timing budgets
+================
+
+5.1 Register to register
+------------------------
+
+At SS a scan flop's clock-to-output is 60 to 85 ps and its setup up to
+45 ps. The derivation of the logic budget is given below, with the 5%
+late derate applied to the launch path.
+
+====================================  ==========
+Item                                  Value
+====================================  ==========
+Clock period                          943 ps
+Setup uncertainty                     28 ps
+Capture setup                         45 ps
+Clock-to-output, derated              63 to 89 ps
+Logic and wire, derated by 5%         744 to 769 ps
+====================================  ==========
+
+The design is planned with about 750 ps of logic and wire a cycle. The
+per-ID count update (64-to-1 select, decrement, zero test and write) and
+the CRC state feedback must each close within one cycle. SLVT cells are at
+most 32% of all cells.
+
+5.2 SRAM paths
+--------------
+
+An SRAM read takes 218 ps, or 240 ps with the 10% derate, and the macro's
+inputs need 55 ps of setup and hold. The macro clock is tapped about 60 ps
+early. The two budgets are listed below.
+
+==========================================  =========  =============================
+Path                                        Budget     Derivation
+==========================================  =========  =============================
+Wrapper register to macro input             715 ps     943 - 60 - 28 - 55 - 85
+Macro output to register, logic and wire    657 ps     (943 + 60 - 240 - 45 - 28)
+                                                       / 1.05
+==========================================  =========  =============================
+
+The early tap also covers the macro's input hold without delay buffers.
+Read data are registered before any wide logic.
+
+5.3 Port budgets
+----------------
+
+Port delays count from the mean clock arrival at the registers. The minimum
+external delay is zero on every port. Each receiving interface registers its
+inputs at the pin, and each sending interface drives its pins from
+registers. The budgets left inside the block are listed below.
+
+=============  ============  ===================  ====================
+Ports          External      Pin to register D    Register to pin
+               delay         (derated)            (derated)
+=============  ============  ===================  ====================
+``xb_*``       380 ps        490 ps (467 ps)      450 ps (429 ps)
+``axi_*``      420 ps        450 ps (429 ps)      410 ps (390 ps)
+``cmd_*``      470 ps        400 ps (381 ps)      360 ps (343 ps)
+Other ports    470 ps        400 ps (381 ps)      360 ps (343 ps)
+=============  ============  ===================  ====================
+
+An input register may have one delay cell ahead of it for hold at FF. The
+AND of each ready and valid output with the reset synchronizer's output is
+part of the output path.
+
+5.4 Ready to queue advance
+--------------------------
+
+The sending interfaces (``xb_req``, ``axi_aw``, ``axi_w``) learn of a
+transfer only through their ready input, so the ready pin drives the
+output queue's advance directly and nothing else is in that path. The
+budget from pin to the enables of the head registers is about 400 ps. For
+``axi_wready`` it includes the fan-out to the 257 data and last flops of the
+W head, and it leaves about 30 ps of the derated 429 ps for the select.
+
+6 Stepping B0
+=============
+
+Stepping B0 changes metal and via layers only, and both of its changes
+await the approval of the fabric team and a customer. Each change stays
+within 30 gates taken from spare and tie cells. It is an RTL patch and a
+script on the A0 routed database, is proved equivalent to the patched RTL
+and signs off at the A0 targets. The A0 design keeps the hooks listed
+below.
+
+===========================================  ==================  ===============
+Hook                                         Unit                Used by
+===========================================  ==================  ===============
+Free-slot compare on ``staging_free``        store_scheduler     Change 1
+Older-slot bit                               command_decoder     Change 1
+Per-slot surface ID and open state           command_decoder     Change 1
+Per-slot issue enable register               command_decoder     Change 1
+``axi_bresp`` port register, kept            axi_write_master    Change 2
+Spare flops on ungated leaves                write_tracker       Change 2
+===========================================  ==================  ===============
+
+Change 1 makes a tile read need two free staging slots instead of one, and
+clears the younger slot's issue enable while the older slot is open on the
+same surface, that is until the older pass's fence is acknowledged. It is
+needed because the crossbar's next stepping doubles its burst and the
+driver drops a barrier. Only
+the older slot holds the younger, and enables gate each core's request
+before the round-robin, so a blocked core never blocks another.
+
+Change 2 sets flags bit 0 of the fence record when any write of the pass
+got SLVERR or DECERR. The flag is held in a spare flop per pass slot.
+
+7 Interface decisions
+=====================
+
+The decisions below are fixed in *Oilbird-RSV interface* and bind every
+unit and the testbench.
+
+=========  ============================================================
+Section    Decision
+=========  ============================================================
+2          Every packet carries an opcode in bits 63 to 60, and
+           reserved opcodes are discarded like NOP.
+2          Bases are aligned (surface 1 KB, descriptor and fence 32
+           bytes, bitmap 4 KB) by forcing the low bits to zero, so no
+           burst crosses a 4 KB boundary.
+2.1        A pass is sent as one setup, its tiles and one PASS_END, and
+           the next setup follows that PASS_END.
+2.1        The decoder discards packets that its state does not expect,
+           so after a gpu_clk reset leftovers of the dropped pass are
+           discarded until the next SETUP_SURFACE.
+2.2        Once a PASS_END leaves both slots taken, ``cmd_ready`` is 0
+           until the older slot frees, so no third setup or later
+           packet is accepted before then.
+3.6        The descriptor holds the codes, the CRC and the length in
+           one beat, so a raw tile needs 33 W beats.
+3.8        The fence record is 32 bytes, with a flags word whose bit 0
+           is the B0 error flag.
+4          A tile's writes share one ID, and a pass's bitmap and fence
+           writes share another.
+5          Fences are written in pass order, each after every write of
+           its pass.
+=========  ============================================================
+
+8 Cell count and LANES
+======================
+
+LANES is set after the first synthesis to the value, from 4 to 8, whose
+cell count is nearest 50,000. The table below lists the planned cell
+counts at eight lanes. They are estimates, and the last column is filled
+from the first synthesis.
+
+==================  =========================  ==========  ===========
+Unit                Module                     Estimate    Synthesis
+==================  =========================  ==========  ===========
+Command decoder     ``command_decoder``        2,000       not yet run
+Tile lists          ``tile_list`` (x8)         2,000       not yet run
+Store scheduler     ``store_scheduler``        2,500       not yet run
+Ingress buffer      ``ingress_buffer``         6,000       not yet run
+Resolve lanes       ``resolve_lane`` (x8)      4,500       not yet run
+Tile CRC            ``tile_crc``               4,500       not yet run
+Compressor          ``block_compressor``       13,000      not yet run
+Beat packer         ``beat_packer``            6,000       not yet run
+Staging buffer      ``staging_buffer``         2,500       not yet run
+AXI write master    ``axi_write_master``       3,000       not yet run
+Write tracker       ``write_tracker``          4,500       not yet run
+Timestamp           ``timestamp_counter``,     700         not yet run
+                    ``timestamp_capture``
+Total                                          51,200      not yet run
+==================  =========================  ==========  ===========
+
+The chosen value is LANES = 8 until the first synthesis gives its count.
+
+9 Reference model
+=================
+
+The reference model (``model/oilbird_model.py``) computes every format of
+*Oilbird-RSV interface* bit for bit: resolve, CRC, block codes, payload,
+descriptor, write addresses and bursts, bitmap beats, fence record and the
+command packets. It also models the decoder states and the writes of a
+pass with their ordering rules. Its tests run with ``make refmodel-test``.
+``make cases`` regenerates the testbench cases in ``tests/cases``, which
+are committed with the generator.
