@@ -302,9 +302,9 @@ Descriptor       descriptor base + 32 x index            1
 ===============  ======================================  =======================
 
 Here n is the payload length. A tile takes an ID from a pool of 64 when its
-first burst issues, and the ID returns to the pool when the tile retires. A
-tile retires when its last burst has issued and every one of its bursts has
-had its response.
+first burst issues, and the ID returns to the pool once the tile has
+retired and its bitmap bit has been written. A tile retires when its last
+burst has issued and every one of its bursts has had its response.
 
 When a pass completes, its bitmap is written as eight bursts of 16 beats, to
 bitmap base + 512j for j from 0 to 7, and then its fence record as one beat

@@ -125,7 +125,9 @@ stage_release              in      1      Pulse: the oldest staged tile is read
 
 Staged tiles are read out in the order they were reserved. Slot k of 14 is
 bank k mod 2, slot k/2 within the bank, at word 33 x (k/2) + beat. Reads of
-a bank take priority over the packer's writes. A stage_read in the cycle of
+a bank take priority over the packer's writes.
+``stage_release`` may come with the ``stage_read`` of beat 32, and that read
+still reads the released tile. A stage_read in the cycle of
 stage_release still reads the tile being released. A tile's beats can be
 read from the first cycle in which done_valid shows it. A tile is the 32
 beats up to and including the one with xb_rsp_last, and its tag is taken
@@ -150,6 +152,37 @@ end_pass_slot
 slot_free                  out   2      Pulse to the decoder
 sweep_done                 out   1      Bitmap clear after reset has ended
 timestamp                  in    64     From timestamp_capture
+=========================  ====  =====  =======================================
+
+The AW, W and B pins, including ``axi_bready``, belong to
+``axi_write_master``. The two units are joined by the signals below, given
+from the master's side. The tracker's ID pool hands out the ID that a tile
+takes, and an ID returns to it when its tile's bitmap bit is written.
+
+=========================  ====  =====  =======================================
+Signal                     Dir   Width  Description
+=========================  ====  =====  =======================================
+pool_valid, pool_id        in    1, 6   Free ID offered
+id_take                    out   1      Pulse: a tile takes pool_id
+id_take_tag                out   16     Its tag
+aw_issue                   out   1      Pulse: a burst entered the AW queue
+aw_issue_id                out   6      Its ID
+aw_issue_last              out   1      Last burst on the ID (tile, bitmap or
+                                        fence)
+response_valid             out   1      A B response was taken at the pin in
+                                        the cycle before
+response_id                out   6      Its ID
+pass_job_valid             in    1      Bitmap write-out or fence waiting
+pass_job_fence             in    1      1 for the fence
+pass_job_slot, pass_job_id in    1, 6   Its slot and ID
+pass_job_take              out   1      Pulse: the master took the job
+bitmap_read                out   1      Read write-out beat bitmap_beat, at
+                                        most every other cycle
+bitmap_beat                out   7      Beat 0 to 127
+bitmap_data_valid          in    1      Four cycles after bitmap_read
+bitmap_data                in    256    The beat
+fence_record               in    256    Record of the pass being fenced,
+                                        with the current timestamp
 =========================  ====  =====  =======================================
 
 3.6 Timestamp
