@@ -376,16 +376,26 @@ reset reaches the unit after it. While ``gpu_rst_n`` is low, and from the
 moment it falls, ``cmd_ready``, ``xb_rsp_ready``, ``axi_bready``,
 ``xb_req_valid``, ``axi_awvalid`` and ``axi_wvalid`` are 0. After the reset
 both bitmaps are cleared by a sweep of 256 cycles, and ``cmd_ready`` stays 0
-until it ends. The timestamp counter keeps counting. The fence timestamp reads
+until it ends. The sweep ends no later than 272 cycles after ``gpu_rst_n``
+rises. The timestamp counter keeps counting. The fence timestamp reads
 0 until the capture first takes the count after the reset.
 
 6.2 ref_clk reset
 -----------------
 
 A reset of ref_clk alone restarts the timestamp count at zero and leaves the
-rest of the unit running. A fence formed during the reset carries the last
-count captured before it. The count first read after the reset is a count
-reached since, starting from 0.
+rest of the unit running. The count is 0 while ``ref_rst_n`` is low. Counting
+the rising edges of ``ref_clk`` at which ``ref_rst_n`` is sampled high, the
+count becomes 1 at the sixth such edge and increases by one at every later
+edge. A fence formed during the reset carries the last count captured before
+it. The count first read after the reset is a count reached since, starting
+from 0.
+
+The timestamp of a fence record is a count that the counter held at some
+time between the handshake of the last B response of the pass's tile writes
+(or the pass's PASS_END, for a pass with no tiles) and the handshake of the
+fence's W beat. The capture in gpu_clk lags the counter by at most four
+gpu_clk cycles, which the bench must allow at both ends of that window.
 
 6.3 First cycle after a reset
 -----------------------------
