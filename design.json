@@ -64,7 +64,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 4,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",

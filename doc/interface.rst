@@ -384,7 +384,9 @@ rises. The timestamp counter keeps counting. The fence timestamp reads
 -----------------
 
 A reset of ref_clk alone restarts the timestamp count at zero and leaves the
-rest of the unit running. The count is 0 while ``ref_rst_n`` is low. Counting
+rest of the unit running. The counter's reset is timed through two ref_clk
+flops, so the count may advance at the first two ref_clk edges after
+``ref_rst_n`` falls, and it is then 0 until the reset ends. Counting
 the rising edges of ``ref_clk`` at which ``ref_rst_n`` is sampled high, the
 count becomes 1 at the sixth such edge and increases by one at every later
 edge. A fence formed during the reset carries the last count captured before

@@ -77,7 +77,7 @@ foreach lib [concat $logic_libs [list $flop_lib] $macro_libs] {
 # ----------------------------------------------------------------------
 
 set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "$root/rtl"}]
-set lanes   [expr {[info exists ::env(LANES)] ? $::env(LANES) : 8}]
+set lanes   [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
 set sources [lsort [glob $rtl_dir/*.sv]]
 
 # The clock gate and the macros stay boxes here and are bound to kit

@@ -4,7 +4,7 @@
 // ======================================================================
 
 module oilbird_rsv #(
-    parameter int LANES = 8
+    parameter int LANES = 4
 ) (
     input  logic          gpu_clk,
     input  logic          gpu_rst_n,

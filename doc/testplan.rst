@@ -1,0 +1,235 @@
+.. ======================================================================
+.. testplan.rst
+.. Top-level testbench runs, checks and workload
+.. ======================================================================
+
+=========================
+Oilbird-RSV testplan
+=========================
+
+1 Bench
+=======
+
+The testbench ``oilbird_rsv_tb`` drives every port of ``oilbird_rsv`` from
+models of the GPU front end, the crossbar stop and the memory system, and
+checks everything the unit writes against its own computation from the
+samples it sent. It is written from *Oilbird-RSV interface* alone and never
+looks inside the design, which stands once as instance ``dut`` with its
+default parameters. Verilator builds it with ``--binary --timing``, and each
+run is selected by plusargs and started from the project root with
+``+period_ns`` for gpu_clk. ref_clk runs at 52.083 ns with an offset, so
+that its edges move across gpu_clk.
+
+The bench modules are listed below, one module per file under ``tb/``.
+
+======================  =========================================================
+Module                  Function
+======================  =========================================================
+``oilbird_rsv_tb``      Clocks, resets, pass building, runs, watchdog, figures
+``oilbird_tb_pkg``      Run settings, model queues, random generator, tile
+                        data, and the reference resolve, CRC, codes and decoder
+``command_driver``      Sends queued packets, with random gaps, and asserts the
+                        packet order of the interface, section 2.1
+``crossbar_model``      Answers requests in order with 32 beats of sample data,
+                        random latency, valid gaps and ``xb_req_ready``
+``axi_write_slave``     Random ``awready`` and ``wready`` with long W stalls,
+                        B after a random delay, out of order across IDs and in
+                        order within one, and a sparse memory
+``scoreboard``          Follows the command link, the lists, the crossbar and
+                        AXI at the pins and checks every write
+``protocol_checker``    Handshake stability, reset quiet and AXI address rules
+======================  =========================================================
+
+Sample data are derived from the pass's surface base, the core, the tile
+position, the run seed and a content class. Each block and channel is
+built with a chosen field width, and the four samples of a pixel are
+spread so that their rounded mean is the intended value and every rounding
+case occurs. The scoreboard does not use these targets. It resolves the
+beats that crossed the ingress port and codes them itself.
+
+Each model draws from its own generator seeded by ``+seed``, so a run
+repeats on RTL and on netlists whatever ``$urandom`` does. The plusarg
+``+trace`` prints every request, completed ingress tile and AW with the
+tile it belongs to. No output is
+judged until the first reset has been asserted for eight gpu_clk edges,
+because gate-level runs start from random state.
+
+2 Checks
+========
+
+The scoreboard rebuilds the decoder state, the pass slots and the per-core
+lists from the accepted packets, and checks every transfer as it happens.
+The checks are listed below. A failed check prints ``BENCH CHECK`` with the
+case and stops the run with ``$error``.
+
+=================================  ===============================================================
+Check                              Rule
+=================================  ===============================================================
+List order                         Each request names the next tile of that core's list
+Older pass first (R5)              No tile of the younger pass is requested while a tile of
+                                   the older pass has waited at a list head for more than 16
+                                   cycles
+Tile data                          Descriptor codes, CRC, length and zero bits, the payload
+                                   decoded with the written codes against the resolved pixels,
+                                   and every payload bit with the padding, against the bench's
+                                   own zlib CRC-32 and block codes
+Tile writes                        First payload burst, second burst when the payload exceeds
+                                   16 beats, then the descriptor, at the addresses and lengths
+                                   of the interface, section 4, all on one ID
+ID use                             No ID is taken by a tile or a pass write-out while another
+                                   holds it, from its first AW to its last response
+Completion (R2)                    A pass's first bitmap AW follows its PASS_END and the last
+                                   response of every one of its tiles
+Bitmap (R2)                        Eight 16-beat bursts holding exactly the tiles of the pass,
+                                   checked on the bus and again in memory at the end of the run
+Fence record (R6)                  Value, surface ID, flags 0 and zero bytes, on the bitmap's ID,
+                                   after the bitmap's eight responses
+Fence timestamp (R8)               A count the counter held in the window of the interface,
+                                   section 6.2, or the value held across a ref_clk reset, and
+                                   monotonic within a ref_clk epoch
+Pass order (R10)                   Bitmaps and fences in pass order, fences acknowledged in order
+Fence latency                      The fence's AW within 6 cycles of the bitmap's last response
+                                   handshake, when ``axi_awready`` stayed 1 and no other AW
+                                   passed in between
+Held slots                         No packet is accepted after the younger pass's PASS_END
+                                   until the older pass's fence is acknowledged
+Zero-count response (R16)          A response injected on an ID with nothing outstanding is
+                                   taken and changes no count
+Handshake stability (R1)           ``xb_req``, AW and W hold their payload while valid and not
+                                   ready, and so do the bench's own channels
+AXI address                        32-byte aligned, at most 16 beats, no 4 KB crossing, fixed
+                                   size, burst, cache, prot, qos and strobes
+wlast                              Set on the last beat of each burst and on no other
+Reset quiet (R21)                  ``cmd_ready``, ``xb_rsp_ready``, ``axi_bready``,
+                                   ``xb_req_valid``, ``axi_awvalid`` and ``axi_wvalid`` are 0
+                                   50 ps after ``gpu_rst_n`` falls and at every edge of the reset
+Sweep window (R7)                  ``cmd_ready`` rises between 256 and 272 cycles after
+                                   ``gpu_rst_n`` rises, with a command on offer
+Watchdog                           A transfer at least every 20,000 cycles while work is open,
+                                   and a cycle limit per run
+End of run                         Every pass fenced, every list empty, every burst paired and
+                                   every ID free
+=================================  ===============================================================
+
+The bench counts the ref_clk edges at which ``ref_rst_n`` is high since it
+was last low, and derives the counter's value from that count as the
+interface, section 6.2, gives. The four gpu_clk cycles that the capture may
+lag are allowed as one ref_clk edge at the start of the window. A value
+held across a ref_clk reset may include the two counts that the counter
+makes after ``ref_rst_n`` falls, and is accepted until eight edges after
+the release.
+
+3 Runs
+======
+
+The bench has the eight runs listed below.
+
+============================  ==================================================  ================
+Run                           Drives                                              Review cases
+============================  ==================================================  ================
+``+test=workload``            Four passes of 256, 320, 192 and 256 tiles over     R3, R12
+                              all cores, sent back to back, every ready high
+``+test=backpressure``        Five passes of 10 to 40 tiles, one with a random    R1, R20
+``+seed=1`` and ``+seed=2``   core mask. Random gaps and readies on every
+                              valid/ready interface, NOPs and reserved opcodes,
+                              random ignored bits and misaligned bases, setup
+                              packets in random order
+``+test=raw_stall``           96 raw tiles with every ready high, then 64 raw     R1, R3, R4
+                              tiles with ``wready`` at 85% and stalls of up to
+                              80 cycles
+``+test=gpu_reset``           Reset while ``cmd_valid`` and ``cmd_ready`` are 1,  R7, R18, R21
+                              with the rest of the pass sent after it. Reset
+                              in mid-traffic with the next setup on offer
+                              through the sweep. Reset during a setup
+``+test=ref_reset``           Twelve passes of 12 tiles. ``ref_rst_n`` for four   R8, R19
+                              ref_clk cycles across a bitmap write-out, then
+                              asserted 100 ps before a ref_clk edge, then a
+                              20 ns pulse between two edges
+``+test=responses``           64 injected responses at idle and 16 inside an      R6 (A0), R16
+                              open pass. Every response held until all 64 IDs
+                              are in use and staging is full, then released one
+                              ID at a time. 20% SLVERR and DECERR. AW stalls of
+                              up to 40 cycles with a due response sent in the
+                              cycle the stalled AW on its ID is taken
+``+test=passes``              A pass without core 3, then one with it, an empty   R2, R5 (A0), R10
+                              pass and a one-core pass behind a held third
+                              setup. Two passes whose last two tiles share row
+                              0 and retire on back-to-back responses, then two
+                              passes that reuse the slots
+============================  ==================================================  ================
+
+Each run also checks that its case occurred. The run ``responses`` requires
+64 IDs in use, at least 14 tiles between request and last write, all 80
+injected responses taken and at least one AW issue and response on one ID in
+one cycle. The run ``passes`` requires a held third setup and two
+back-to-back retirements in one bitmap row. The run ``ref_reset`` requires a
+fence formed during a ref_clk reset. The run ``raw_stall`` requires at most
+1.05 x max(33, 256/LANES) cycles a raw tile with ready high, which a master
+that loses a cycle per W beat (R1) or a packer that wins bank conflicts (R3)
+misses.
+
+Review case R9 is a placement case and is covered by the floorplan check,
+not by the bench. The B0 cases of R5 and R6 come with the B0 patch. Scan
+shift and the four-state check after reset are separate scripts.
+
+4 Sustained workload
+====================
+
+The workload sends four passes of 256, 320, 192 and 256 tiles (1,024 in
+all) over the eight cores, each pass sent right after the previous PASS_END,
+so that three pass boundaries, with their bitmap write-outs and held third
+setups, fall inside the measurement. Every ready is high, the crossbar
+answers 8 cycles after a request with no gaps, and B responses come 4 to 24
+cycles after a burst.
+
+The content mix by tile is given below. Field widths are drawn per block
+and channel.
+
+==========  =====  ========================================  ================
+Class       Share  Fields                                    Payload beats
+==========  =====  ========================================  ================
+Flat        20%    Every field of width 0                    2
+Smooth      45%    Widths 1 to 6                             6 to 26
+Mixed       25%    Widths 0 to 8, raw for 7 and 8            2 to 32
+Raw         10%    Widths 7 and 8, every field raw           32
+==========  =====  ========================================  ================
+
+About 15.5% of the block fields are raw by this mix, and the run prints the
+exact share, which is 10,388 of 65,536 fields (15.9%) with seed 1. The figure ``tile_cycles`` is the mean spacing of
+the tiles' last W beats from the 17th tile to the last. It is printed with
+``FIGURE lanes`` from the bench's own constant.
+
+The target ``bench-lanes4`` of ``tb/bench.mk`` rebuilds the bench with
+``-GLANES=4`` and runs the workload. That build passes LANES to the design,
+which the sign-off bench never does.
+
+5 Results
+=========
+
+The runs on the RTL gave the results below. Times are wall-clock seconds
+for one run on the project machine, 2.1 s for all eight.
+
+================================  ======  ======  ========================================
+Run                               Result  Time    Figures and notes
+================================  ======  ======  ========================================
+``+test=workload``                Fail    0.36 s  Stops at 8.7 us, see below
+``+test=backpressure +seed=1``    Pass    0.22 s
+``+test=backpressure +seed=2``    Pass    0.16 s
+``+test=raw_stall``               Pass    0.25 s  raw_tile_cycles 33.99 (limit 34.65)
+``+test=gpu_reset``               Pass    0.23 s  cmd_ready rises 259 cycles after reset
+``+test=ref_reset``               Pass    0.23 s  Two fences carry a held count
+``+test=responses``               Pass    0.33 s  64 IDs, 5 same-cycle issue and response
+``+test=passes``                  Pass    0.31 s  Two back-to-back retirements in row 0
+================================  ======  ======  ========================================
+
+The workload fails at the first pass boundary. While the bitmap of pass 0
+holds W, the design writes beat 20 of the raw tile (119, 231) of pass 1 with
+other data, and then issues the AW requests of the next tile (39, 33) as a
+32-beat payload 18 cycles before that tile's last ingress beat, with an all
+zero descriptor. The tiles after it carry the lengths of the tiles before
+them. The figure ``tile_cycles`` at eight lanes is therefore not measured
+on the sign-off run. The same content with ``+seed=2`` and ``+seed=3``
+passes with tile_cycles 32.19 and 32.28 (ratios 1.006 and 1.009), and
+``+seed=4`` fails in the same way at the same boundary. With
+``bench-lanes4`` the workload passes with tile_cycles 64.02, a ratio of
+1.000.
