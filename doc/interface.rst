@@ -380,6 +380,11 @@ until it ends. The sweep ends no later than 272 cycles after ``gpu_rst_n``
 rises. The timestamp counter keeps counting. The fence timestamp reads
 0 until the capture first takes the count after the reset.
 
+From the first cycle after ``gpu_rst_n`` rises, every single-bit output
+(``axi_wlast`` included) is 0 or 1 and never unknown, although the memories
+start with unknown contents. The payload of a request or write address is
+known whenever its valid is 1.
+
 6.2 ref_clk reset
 -----------------
 

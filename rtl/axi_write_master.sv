@@ -438,8 +438,11 @@ module axi_write_master (
         .pin_ready  (axi_wready)
     );
 
+    // The head register has no reset, so wlast is qualified to be known
+    // from the first cycle after reset.
     assign axi_wvalid = w_head_valid & rst_n;
-    assign {axi_wlast, axi_wdata} = w_head;
+    assign axi_wlast  = w_head_valid & w_head[256];
+    assign axi_wdata  = w_head[255:0];
 
     // ==================================================================
     // Response port
