@@ -537,31 +537,46 @@ Section    Decision
 8 Cell count and LANES
 ======================
 
-LANES is set after the first synthesis to the value, from 4 to 8, whose
-cell count is nearest 50,000. The table below lists the planned cell
-counts at eight lanes. They are estimates, and the last column is filled
-from the first synthesis.
+LANES is set after the first synthesis to the value, from 4 and 8, whose
+cell count is nearest 50,000. The datapath accepts only these two values,
+because a beat of eight pixels must split into whole lane groups. The
+first synthesis of the full RTL (``flow/synth.tcl``, LVT flops, LVT and
+SLVT logic, ASAP7 SS) gave 101,560 cells at LANES = 8 and 93,629 at
+LANES = 4 after flattening. Both are far above the estimate, and LANES = 4
+is the nearer, so the design is built with four lanes. A tile then takes
+64 cycles through the lanes, and the throughput goal (tile cycles times
+lanes over 256) is unchanged.
 
-==================  =========================  ==========  ===========
-Unit                Module                     Estimate    Synthesis
-==================  =========================  ==========  ===========
-Command decoder     ``command_decoder``        2,000       not yet run
-Tile lists          ``tile_list`` (x8)         2,000       not yet run
-Store scheduler     ``store_scheduler``        2,500       not yet run
-Ingress buffer      ``ingress_buffer``         6,000       not yet run
-Resolve lanes       ``resolve_lane`` (x8)      4,500       not yet run
-Tile CRC            ``tile_crc``               4,500       not yet run
-Compressor          ``block_compressor``       13,000      not yet run
-Beat packer         ``beat_packer``            6,000       not yet run
-Staging buffer      ``staging_buffer``         2,500       not yet run
-AXI write master    ``axi_write_master``       3,000       not yet run
-Write tracker       ``write_tracker``          4,500       not yet run
-Timestamp           ``timestamp_counter``,     700         not yet run
+The table below lists the cells per unit at LANES = 4, counted before
+flattening by ``scripts/cell_count.py`` on the synthesis of the RTL at the
+commit that set LANES to 4, beside the plan's estimates at eight lanes.
+
+==================  =========================  ==========  ===========  =======
+Unit                Module                     Estimate    Synthesis    Flops
+==================  =========================  ==========  ===========  =======
+Command decoder     ``command_decoder``        2,000       1,853        564
+Tile lists          ``tile_list`` (x8)         2,000       9,058        1,448
+Store scheduler     ``store_scheduler``        2,500       2,124        333
+Ingress buffer      ``ingress_buffer``         6,000       9,633        4,123
+Resolve lanes       ``resolve_lane`` (x4)      4,500       4,748        128
+Tile CRC            ``tile_crc``               4,500       2,510        99
+Compressor          ``block_compressor``       13,000      9,289        1,138
+Beat packer         ``beat_packer``            6,000       15,321       1,529
+Staging buffer      ``staging_buffer``         2,500       13,111       4,077
+AXI write master    ``axi_write_master``       3,000       10,808       1,769
+Write tracker       ``write_tracker``          4,500       15,427       2,403
+Timestamp           ``timestamp_counter``,     700         1,794        324
                     ``timestamp_capture``
-Total                                          51,200      not yet run
-==================  =========================  ==========  ===========
+Total                                          51,200      95,701       17,939
+==================  =========================  ==========  ===========  =======
 
-The chosen value is LANES = 8 until the first synthesis gives its count.
+Of the 95,701 cells, 5,780 are buffers and ties and about 14,000 are the
+inverters that follow each flip-flop, because the kit's flip-flops without
+scan have only an inverted output. The largest overruns against the plan
+are the staging write queue and read-return registers, the ingress skid
+(three entries of 1,024 bits), the beat packer's two-stage rotate and the
+tracker's per-ID table. The count stays within the specification's limit
+of 100,000 cells, so no unit was cut back for size.
 
 9 Reference model
 =================

@@ -206,30 +206,31 @@ which the sign-off bench never does.
 5 Results
 =========
 
-The runs on the RTL gave the results below. Times are wall-clock seconds
-for one run on the project machine, 2.1 s for all eight.
+The runs below were made with ``make bench`` (LANES = 4, the design's
+value) at commit "Return ingress credits when a pair reaches the write
+queue". Times are wall-clock seconds for one run on the project machine.
 
 ================================  ======  ======  ========================================
 Run                               Result  Time    Figures and notes
 ================================  ======  ======  ========================================
-``+test=workload``                Fail    0.36 s  Stops at 8.7 us, see below
-``+test=backpressure +seed=1``    Pass    0.22 s
-``+test=backpressure +seed=2``    Pass    0.16 s
-``+test=raw_stall``               Pass    0.25 s  raw_tile_cycles 33.99 (limit 34.65)
-``+test=gpu_reset``               Pass    0.23 s  cmd_ready rises 259 cycles after reset
-``+test=ref_reset``               Pass    0.23 s  Two fences carry a held count
-``+test=responses``               Pass    0.33 s  64 IDs, 5 same-cycle issue and response
-``+test=passes``                  Pass    0.31 s  Two back-to-back retirements in row 0
+``+test=workload``                Pass    1.63 s  tile_cycles 64.02, ratio 1.000
+``+test=backpressure +seed=1``    Pass    0.18 s
+``+test=backpressure +seed=2``    Pass    0.18 s
+``+test=raw_stall``               Pass    0.23 s  raw_tile_cycles 64.00
+``+test=gpu_reset``               Pass    0.20 s  cmd_ready rises 259 cycles after reset
+``+test=ref_reset``               Pass    0.26 s  Two fences carry a held count
+``+test=responses``               Pass    0.32 s  64 IDs, 5 same-cycle issue and response
+``+test=passes``                  Pass    0.50 s  Two back-to-back retirements in row 0
 ================================  ======  ======  ========================================
 
-The workload fails at the first pass boundary. While the bitmap of pass 0
-holds W, the design writes beat 20 of the raw tile (119, 231) of pass 1 with
-other data, and then issues the AW requests of the next tile (39, 33) as a
-32-beat payload 18 cycles before that tile's last ingress beat, with an all
-zero descriptor. The tiles after it carry the lengths of the tiles before
-them. The figure ``tile_cycles`` at eight lanes is therefore not measured
-on the sign-off run. The same content with ``+seed=2`` and ``+seed=3``
-passes with tile_cycles 32.19 and 32.28 (ratios 1.006 and 1.009), and
-``+seed=4`` fails in the same way at the same boundary. With
-``bench-lanes4`` the workload passes with tile_cycles 64.02, a ratio of
-1.000.
+``make bench-lanes8`` builds the same bench with LANES = 8 and passes all
+eight runs, with tile_cycles 32.29 (ratio 1.009) and raw_tile_cycles 33.99
+against a bound of 34.65. Workload seeds 1 to 6 pass at both sizes.
+
+Before that commit the workload failed at LANES = 8 at the first pass
+boundary. The ingress returned a beat's write credit a fixed number of
+cycles after the beat left, which is early when the ingress stalls between
+the two beats of a block, so the staging write queue took a thirteenth
+entry and overwrote a waiting payload beat. The bench saw it as a stale
+payload beat and, four tiles later, as a tile issued with the previous
+tile's length.

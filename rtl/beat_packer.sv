@@ -20,7 +20,8 @@ module beat_packer (
     output logic [1:0]        push_bank,
     output logic [1:0]        push_descriptor,
     output logic              descriptor_push,
-    output logic              partial
+    output logic              partial,
+    output logic              pair_done
 );
 
     // ==================================================================
@@ -211,6 +212,7 @@ module beat_packer (
         end
     end
 
+    assign pair_done     = ring_valid;
     assign kept          = held_bytes & ~upper_mask;
     assign complete_beat = kept | (ring & upper_mask);
     assign merged_beat   = kept | ring;

@@ -4,10 +4,9 @@
 // ======================================================================
 
 module ingress_buffer #(
-    parameter int LANES         = 8,
-    parameter int CREDITS       = 12,
-    parameter int RELEASE_DELAY = 6,
-    parameter int COUNT_BITS    = 4
+    parameter int LANES      = 8,
+    parameter int CREDITS    = 12,
+    parameter int COUNT_BITS = 4
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -22,6 +21,7 @@ module ingress_buffer #(
     input  logic [COUNT_BITS-1:0] queue_count,
     input  logic                  packer_partial,
     input  logic                  descriptor_push,
+    input  logic                  pair_done,
 
     output logic [LANES*128-1:0]  group_samples,
     output logic                  lane_valid,
@@ -140,20 +140,22 @@ module ingress_buffer #(
     // Write credits
     // ==================================================================
 
-    // A beat holds one credit from its first group until its pair has
-    // passed the packer, and the first beat of a tile holds one more for
+    // A beat holds one credit from its first group until a pair leaves
+    // the packer's ring stage, at the edge where that pair's beats enter
+    // the write queue (a block is two beats and two pairs). A fixed delay
+    // from the pop is not used because it returns a credit early when the
+    // ingress stalls between the two beats of a block, and the write queue
+    // then overflows. The first beat of a tile holds one more credit for
     // the descriptor. Every term is registered, so the issue decision
     // drives only the valid flags and the queue pointers.
-    logic [4:0]               inflight;
-    logic [1:0]               open_tiles;
-    logic [RELEASE_DELAY-1:0] pop_history;
-    logic [5:0]               credits_used;
-    logic [1:0]               credits_needed;
-    logic                     room;
-    logic                     take;
-    logic                     take_tile;
-    logic                     pop;
-    logic                     release_credit;
+    logic [4:0] inflight;
+    logic [1:0] open_tiles;
+    logic [5:0] credits_used;
+    logic [1:0] credits_needed;
+    logic       room;
+    logic       take;
+    logic       take_tile;
+    logic       pop;
 
     assign credits_used   = 6'(queue_count) + 6'(inflight) + 6'(open_tiles) + 6'(packer_partial);
     assign credits_needed = first_group ? 2'd1 + 2'(head_first) : 2'd0;
@@ -162,17 +164,14 @@ module ingress_buffer #(
     assign take           = lane_issue & first_group;
     assign take_tile      = take & head_first;
     assign pop            = lane_issue & last_group;
-    assign release_credit = pop_history[RELEASE_DELAY-1];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            inflight      <= '0;
-            open_tiles    <= '0;
-            pop_history <= '0;
+            inflight   <= '0;
+            open_tiles <= '0;
         end else begin
-            inflight      <= inflight + 5'(take) - 5'(release_credit);
-            open_tiles    <= open_tiles + 2'(take_tile) - 2'(descriptor_push);
-            pop_history <= {pop_history[RELEASE_DELAY-2:0], pop};
+            inflight   <= inflight + 5'(take) - 5'(pair_done);
+            open_tiles <= open_tiles + 2'(take_tile) - 2'(descriptor_push);
         end
     end
 

@@ -45,14 +45,11 @@ module tile_datapath #(
     // Write credits
     // ==================================================================
 
-    // A block's first pair is pushed at the sixth edge after the
-    // block's last lane group, and its first beat ends 8/LANES groups
-    // earlier, so a beat's credit is released 5 + 8/LANES cycles after
-    // its last group. Eight lanes keep about seven credits in flight,
-    // and the descriptor, the open beat and a queued write take the rest.
-    localparam int CREDITS       = 12;
-    localparam int COUNT_BITS    = 4;
-    localparam int RELEASE_DELAY = 5 + 8 / LANES;
+    // One credit per write queue entry. Eight lanes keep about seven
+    // credits in flight, and the descriptor, the open beat and a queued
+    // write take the rest.
+    localparam int CREDITS    = 12;
+    localparam int COUNT_BITS = 4;
 
     // ==================================================================
     // Ingress
@@ -66,12 +63,12 @@ module tile_datapath #(
     logic [COUNT_BITS-1:0] queue_count;
     logic                  packer_partial;
     logic                  descriptor_push;
+    logic                  pair_done;
 
     ingress_buffer #(
-        .LANES         (LANES),
-        .CREDITS       (CREDITS),
-        .RELEASE_DELAY (RELEASE_DELAY),
-        .COUNT_BITS    (COUNT_BITS)
+        .LANES      (LANES),
+        .CREDITS    (CREDITS),
+        .COUNT_BITS (COUNT_BITS)
     ) ingress (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -84,6 +81,7 @@ module tile_datapath #(
         .queue_count     (queue_count),
         .packer_partial  (packer_partial),
         .descriptor_push (descriptor_push),
+        .pair_done       (pair_done),
         .group_samples   (group_samples),
         .lane_valid      (lane_valid),
         .lane_first      (lane_first),
@@ -170,7 +168,8 @@ module tile_datapath #(
         .push_bank       (push_bank),
         .push_descriptor (push_descriptor),
         .descriptor_push (descriptor_push),
-        .partial         (packer_partial)
+        .partial         (packer_partial),
+        .pair_done       (pair_done)
     );
 
     staging_buffer #(
