@@ -288,8 +288,25 @@ Core, 2:1                            217 x 108.5 um  Rounded up to 218 x 109 um
 Utilization at 218 x 109 um          51.3%           52.3% with 2% spare cells
 ===================================  ==============  ================================
 
-The trial netlist's area replaces the 7,500 um2 estimate and sets the final
-core size.
+The trial netlist's area replaced the 7,500 um2 estimate. At LANES = 4
+synthesis gives 12,076 um2 of cells, and the flow sizes the core as that
+area times 1.12 for scan, over 0.52, plus the macros. The table below gives
+the resulting floorplan, as ``flow/floorplan.tcl`` reports it for the
+placement of run 2 in the run table.
+
+===================================  ==============  ================================
+Item                                 Value           Source
+===================================  ==============  ================================
+Cell area, synthesis                 12,076 um2      LANES = 4 netlist
+Cell area with scan allowance        13,525 um2      x 1.12
+Core, 2:1                            265.2 x 132.6   Area over 0.52, plus macros (um)
+Die                                  269.5 x 136.9   2.16 um margin on each side (um)
+South band below the 256x128 macros  48.5 um         Core height less 84 um
+Utilization after placement          52.5%           Taps included
+===================================  ==============  ================================
+
+The south band is twice the plan's 22 um, so the regions below are wider
+than the plan's and their densities lower than the table shows.
 
 3.2 Macro placement
 -------------------

@@ -52,4 +52,4 @@ reason = "the chains are stitched after global placement; the RTL ties scan_out 
 
 [[mutants.keep]]
 module = "clock_gate"
-reason = "its latch is the clock gate itself; read flat by Yosys it becomes a latch and an AND in one process, and Verilator then clocks the gated registers after the ungated ones have updated"
+reason = "synthesis replaces the module by the kit's ICG cell, so its behavioural latch is simulated as written"
