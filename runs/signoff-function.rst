@@ -46,10 +46,14 @@ datapath (also in the datapath's unit bench, at random starts) and the
 control units together. The flat design built without random initial
 state fails in the same way, so the fault is not an uninitialized
 register. The top level with its reset synchronizers, read flat with the
-units left as they are, passes as well. Keeping the clock gate out of the
-mutants (``[[mutants.keep]]``) did not change the result. Only the design
-flattened as a whole fails, so the fault lies in how the pieces behave
-once they are one module, and it is not found yet. The item stays open in
+units left as they are, passes as well, and so does the whole design when
+every module is read flat on its own and the modules are put back in
+their hierarchy. Keeping the clock gate out of the mutants
+(``[[mutants.keep]]``) did not change the result. Only the design
+flattened as one module fails, so the fault lies in an optimization
+across module boundaries or in how Verilator schedules the single flat
+module, and it is not found yet. Synthesis flattens the design too, so
+the gate-level simulation of the netlist is the next check to run. The item stays open in
 ``signoff/pending``, and CI runs the check so that it shows there.
 
 A first cause of the same symptom was found and fixed on the way (commit

@@ -31,7 +31,7 @@ sign-off command at commit `c5b6dd5`, whose RTL is the same.
 | Outline | 2:1 | core 265.2 x 132.6 um, ratio 2.000 | run 2, `make check-floorplan` |
 | Scan | 16 gpu_clk chains of equal length, one ref_clk chain | 16 x 1,109 to 1,110 flops, 1 x 130; shift simulation passes on all 17 | run 2, `make scan-shift` |
 | Spare cells | about 2% of cell area | 152 groups, 2.0% | run 2 |
-| Four-state reset check | no unknown control output after reset | passes with the axi_wlast fix (commit `0ba20b4`) | `make xprop` |
+| Four-state reset check | no unknown control output after reset | passes on the synthesized netlist of run 2; failed on `axi_wlast` before commit `0ba20b4` | run 2, `make xprop` |
 | Sign-off function checks | lock, design, bench, mutants pass | lock, design, bench pass; mutants open | run 3 |
 | Clock tree, hold, routing, IR drop, power, DRC, LVS, sign-off timing | see the specification | not run yet | |
 
