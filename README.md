@@ -59,7 +59,7 @@ judges it:
   have not been run.
 - Clock tree, routing, GDS and the full sign-off run have not started, so
   hold, IR drop, power, DRC and LVS have no figures.
-- Global placement takes about 20 minutes, so CI takes about 35 against an
+- Global placement takes about 20 minutes, so CI takes about 32 against an
   aim of 20.
 - The stepping B0 has not started.
 
