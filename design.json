@@ -73,7 +73,8 @@
       "+test=gpu_reset",
       "+test=ref_reset",
       "+test=responses",
-      "+test=passes"
+      "+test=passes",
+      "+test=pass_end"
     ],
     "timescale": "1ns/1ps"
   },

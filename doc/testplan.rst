@@ -156,13 +156,22 @@ Run                           Drives                                            
                               setup. Two passes whose last two tiles share row
                               0 and retire on back-to-back responses, then two
                               passes that reuse the slots
+``+test=pass_end``            Two pairs of passes of flat tiles with every
+                              response held at first. The older pass completes
+                              while ``axi_awready`` is held low behind a younger
+                              tile's AW, then while the younger pass holds all
+                              64 IDs and the older pass's bursts are answered
+                              one at a time
 ============================  ==================================================  ================
 
 Each run also checks that its case occurred. The run ``responses`` requires
 64 IDs in use, at least 14 tiles between request and last write, all 80
 injected responses taken and at least one AW issue and response on one ID in
 one cycle. The run ``passes`` requires a held third setup and two
-back-to-back retirements in one bitmap row. The run ``ref_reset`` requires a
+back-to-back retirements in one bitmap row. The run ``pass_end`` requires,
+before each release, every tile of the older pass retired and its bitmap not
+yet started, with an AW waiting at the pin in the first case and all 64 IDs
+in use in the second. The run ``ref_reset`` requires a
 fence formed during a ref_clk reset. The run ``raw_stall`` requires at most
 1.05 x max(33, 256/LANES) cycles a raw tile with ready high, which a master
 that loses a cycle per W beat (R1) or a packer that wins bank conflicts (R3)
@@ -199,38 +208,68 @@ exact share, which is 10,388 of 65,536 fields (15.9%) with seed 1. The figure ``
 the tiles' last W beats from the 17th tile to the last. It is printed with
 ``FIGURE lanes`` from the bench's own constant.
 
-The target ``bench-lanes4`` of ``tb/bench.mk`` rebuilds the bench with
-``-GLANES=4`` and runs the workload. That build passes LANES to the design,
+The target ``bench-lanes8`` of ``tb/bench.mk`` rebuilds the bench with
+``-GLANES=8`` and makes every run. That build passes LANES to the design,
 which the sign-off bench never does.
 
 5 Results
 =========
 
 The runs below were made with ``make bench`` (LANES = 4, the design's
-value) at commit "Return ingress credits when a pair reaches the write
-queue". Times are wall-clock seconds for one run on the project machine.
+value). Times are wall-clock seconds for one run on the project machine.
 
 ================================  ======  ======  ========================================
 Run                               Result  Time    Figures and notes
 ================================  ======  ======  ========================================
-``+test=workload``                Pass    1.63 s  tile_cycles 64.02, ratio 1.000
-``+test=backpressure +seed=1``    Pass    0.18 s
-``+test=backpressure +seed=2``    Pass    0.18 s
-``+test=raw_stall``               Pass    0.23 s  raw_tile_cycles 64.00
-``+test=gpu_reset``               Pass    0.20 s  cmd_ready rises 259 cycles after reset
-``+test=ref_reset``               Pass    0.26 s  Two fences carry a held count
-``+test=responses``               Pass    0.32 s  64 IDs, 5 same-cycle issue and response
-``+test=passes``                  Pass    0.50 s  Two back-to-back retirements in row 0
+``+test=workload``                Pass    2.10 s  tile_cycles 64.02, ratio 1.000
+``+test=backpressure +seed=1``    Pass    0.38 s
+``+test=backpressure +seed=2``    Pass    0.24 s
+``+test=raw_stall``               Pass    0.33 s  raw_tile_cycles 64.00
+``+test=gpu_reset``               Pass    0.36 s  cmd_ready rises 259 cycles after reset
+``+test=ref_reset``               Pass    0.38 s  Three fences carry a held count
+``+test=responses``               Pass    0.66 s  64 IDs, 4 same-cycle issue and response
+``+test=passes``                  Pass    0.51 s  Two back-to-back retirements in row 0
+``+test=pass_end``                Pass    0.40 s  Both pass-end waits reached
 ================================  ======  ======  ========================================
 
 ``make bench-lanes8`` builds the same bench with LANES = 8 and passes all
-eight runs, with tile_cycles 32.29 (ratio 1.009) and raw_tile_cycles 33.99
+nine runs, with tile_cycles 32.29 (ratio 1.009) and raw_tile_cycles 33.99
 against a bound of 34.65. Workload seeds 1 to 6 pass at both sizes.
 
-Before that commit the workload failed at LANES = 8 at the first pass
+Before the commit "Return ingress credits when a pair reaches the write
+queue" the workload failed at LANES = 8 at the first pass
 boundary. The ingress returned a beat's write credit a fixed number of
 cycles after the beat left, which is early when the ingress stalls between
 the two beats of a block, so the staging write queue took a thirteenth
 entry and overwrote a waiting payload beat. The bench saw it as a stale
 payload beat and, four tiles later, as a tile issued with the previous
 tile's length.
+
+6 Coverage
+==========
+
+Sign-off measures line and branch coverage of the RTL with Verilator over
+all runs together, and requires 90% of each. The figures below come from
+``signoff run`` with the groups lock, design, bench and coverage.
+
+==================  ======================  ========================
+Measure             Eight runs              Nine runs, one exclusion
+==================  ======================  ========================
+Lines               987 of 987 (100%)       990 of 990 (100%)
+Branches            441 of 444 (99.3%)      446 of 446 (100%)
+==================  ======================  ========================
+
+The eight runs never took two arms of the tracker's pass-end sequence. In
+the first, the pass end finds every ID held and waits in state
+``PASS_TAKE_ID``. In the second, the bitmap job waits in state
+``PASS_BITMAP`` because the master's address side is busy with a tile whose
+AW is stalled. The run ``pass_end`` takes both.
+
+One branch is excluded in the sign-off configuration, with its reason. It is
+the ``test_mode`` arm of ``reset_sync``, since ``test_mode`` must be 0 in
+the functional mode and only the scan shift simulation drives it. Sign-off
+also leaves out 11 points in constant functions. Seven are in the CRC's
+update matrix. The other four are the case arms of ``rotate_coarse`` in
+``beat_packer``, which Verilator reports with no hits although the function
+is called with every amount, so that rotation is checked only through the
+tile data.
