@@ -132,10 +132,11 @@ set_output_delay {*}$ref_edge -max 2000 [get_ports $ref_scan_out]
 # Asynchronous resets
 # ----------------------------------------------------------------------
 
-# The resets are asynchronous. They count from the clock edge, and the
-# bound below covers their whole path inside the block.
-set_input_delay {*}$gpu_edge 0 [get_ports gpu_rst_n]
-set_input_delay {*}$ref_edge 0 [get_ports ref_rst_n]
+# The resets are asynchronous, so they count from the clock source and
+# not from the registers' mean arrival. The bound below then covers the
+# whole path inside the block, the port gating of ready and valid too.
+set_input_delay -clock gpu_clk 0 [get_ports gpu_rst_n]
+set_input_delay -clock ref_clk 0 [get_ports ref_rst_n]
 
 # With the synchronizers bypassed, a reset reaches every register and the
 # ready outputs directly. Those paths are bounded to one shift period.
