@@ -188,6 +188,25 @@ keep hold with zero external delay. The SRAM clock pins are tapped about
 60 ps ahead of the register leaves. LVT cells carry the flops and the clock
 tree.
 
+The limits on each built tree are listed below. They are nominal SS delays
+without derate at the clock pins of the flops, so the SRAM clock pins,
+which are early by design, are not counted.
+
+=======================================  ==========
+Figure                                   Limit
+=======================================  ==========
+Skew, gpu_clk and ref_clk                47 ps
+Insertion delay, gpu_clk and ref_clk     400 ps
+Skew among the south port registers      30 ps
+=======================================  ==========
+
+The skew limit is 5% of the gpu_clk period. With the 5% early and late
+derates, a path whose two clocks part at the root loses 10% of the
+insertion delay, and the insertion limit holds that loss to about 40 ps.
+The south port registers, which launch to or capture from a south port,
+are held tighter because the port budgets of section 5.3 count from the
+mean arrival of the tree.
+
 2.2 Resets
 ----------
 
@@ -308,6 +327,10 @@ Utilization after placement          52.5%           Taps included
 The south band is twice the plan's 22 um, so the regions below are wider
 than the plan's and their densities lower than the table shows.
 
+Utilization counts tap cells with the cells. At the floorplan it must be
+within one point of the 52% starting figure. At every later stage it must
+stay at or below 60%, because no region of section 3.4 may exceed that.
+
 3.2 Macro placement
 -------------------
 
@@ -366,7 +389,9 @@ judged at global route.
 3.5 Spare cells
 ---------------
 
-About 2% of the cell area (150 um2) is spare. The spares come in mixed
+About 2% of the cell area is spare, and from global placement on, the
+share must lie between 1.5% and 2.5%. The placement of run 2 has 264 um2
+of spares, or 1.95%. The spares come in mixed
 groups of NAND2, NOR2, INV, AOI21, OAI21, XOR2, BUF, TIEHI and TIELO cells
 and two scan flops, on a grid across the core that is denser near the
 scheduler and the tracker. Logic spares have their inputs tied. Spare flops

@@ -1,20 +1,23 @@
 # ======================================================================
 # checks.mk
-# Scan shift and four-state reset checks
+# Scan shift, four-state reset and design figure checks
 # ======================================================================
 
 CHECK_DIR    := $(BUILD)/checks
 MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
 
-.PHONY: scan-shift xprop
+.PHONY: scan-shift xprop figures
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------
 
-scan-shift: $(RUN_DIR)/4_gpl.odb
+# SCAN_STAGE picks the database; the stitched placement is the default
+SCAN_STAGE   ?= 4_gpl
+
+scan-shift: $(RUN_DIR)/$(SCAN_STAGE).odb
 	python3 scripts/scan_shift_sim.py \
-		--odb     $(RUN_DIR)/4_gpl.odb \
+		--odb     $(RUN_DIR)/$(SCAN_STAGE).odb \
 		--chains  $(RUN_DIR)/scan_chains.txt \
 		--models  $(MACRO_MODELS) \
 		--out     $(CHECK_DIR)/scan_shift \
@@ -29,3 +32,17 @@ xprop: $(NETLIST)
 		--netlist $(NETLIST) \
 		--models  $(MACRO_MODELS) \
 		--out     $(CHECK_DIR)/xprop
+
+# ----------------------------------------------------------------------
+# Design figures against the specification
+# ----------------------------------------------------------------------
+
+# STAGE picks the database (5_place, for example), and the latest present is the default
+FIGURES_THREADS := 4
+
+figures:
+	python3 scripts/design_figures.py \
+		--run-dir $(RUN_DIR) \
+		$(if $(STAGE),--stage $(STAGE)) \
+		--work    $(BUILD)/figures \
+		--threads $(FIGURES_THREADS)

@@ -9,8 +9,8 @@ patience = 4
 
 [files]
 synth = "build/oilbird_rsv/synth/oilbird_rsv.synth.v"
-odb   = "build/oilbird_rsv/6_final.odb"
-gds   = "build/oilbird_rsv/6_final.gds"
+odb   = "build/oilbird_rsv/9_final.odb"
+gds   = "build/oilbird_rsv/9_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -53,3 +53,64 @@ reason = "the chains are stitched after global placement; the RTL ties scan_out 
 [[mutants.keep]]
 module = "clock_gate"
 reason = "synthesis replaces the module by the kit's ICG cell, so its behavioural latch is simulated as written"
+
+# ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "reset_sync"
+text   = ["assign rst_n_out = test_mode ? rst_n_in : stage_second;"]
+reason = "test_mode must be 0 in the functional mode, the only mode that the bench drives (Oilbird-RSV interface, section 1.5). The bypass arm is driven by the scan shift simulation of the stitched netlist."
+
+# ----------------------------------------------------------------------
+# Power and IR drop
+# ----------------------------------------------------------------------
+
+# Feed points are the VDD and VSS bumps over the block, written by
+# scripts/bump_sources.py, whose --check option holds them to the M9 straps
+[power]
+workload = "test=workload"
+sources.VDD = [
+    ["M9",  29.36,  18.00],
+    ["M9",  69.36,  18.00],
+    ["M9", 109.36,  18.00],
+    ["M9", 149.36,  18.00],
+    ["M9", 189.36,  18.00],
+    ["M9", 229.36,  18.00],
+    ["M9",  29.36,  58.00],
+    ["M9",  69.36,  58.00],
+    ["M9", 109.36,  58.00],
+    ["M9", 149.36,  58.00],
+    ["M9", 189.36,  58.00],
+    ["M9", 229.36,  58.00],
+    ["M9",  29.36,  98.00],
+    ["M9",  69.36,  98.00],
+    ["M9", 109.36,  98.00],
+    ["M9", 149.36,  98.00],
+    ["M9", 189.36,  98.00],
+    ["M9", 229.36,  98.00],
+]
+sources.VSS = [
+    ["M9",   6.16,  38.00],
+    ["M9",  46.16,  38.00],
+    ["M9",  86.16,  38.00],
+    ["M9", 126.16,  38.00],
+    ["M9", 166.16,  38.00],
+    ["M9", 206.16,  38.00],
+    ["M9", 246.16,  38.00],
+    ["M9",   6.16,  78.00],
+    ["M9",  46.16,  78.00],
+    ["M9",  86.16,  78.00],
+    ["M9", 126.16,  78.00],
+    ["M9", 166.16,  78.00],
+    ["M9", 206.16,  78.00],
+    ["M9", 246.16,  78.00],
+    ["M9",   6.16, 118.00],
+    ["M9",  46.16, 118.00],
+    ["M9",  86.16, 118.00],
+    ["M9", 126.16, 118.00],
+    ["M9", 166.16, 118.00],
+    ["M9", 206.16, 118.00],
+    ["M9", 246.16, 118.00],
+]
