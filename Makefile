@@ -15,6 +15,7 @@ include tb/bench.mk
 include model/model.mk
 include model/refmodel.mk
 include flow/flow.mk
+include flow/handoff.mk
 -include scripts/checks.mk
 
 clean:
@@ -33,3 +34,18 @@ ci-function:
 
 ci-early: $(RUN_DIR)/4_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/4_gpl.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# Every step runs even after a failure, so that each has a verdict; the
+# target fails if any did.
+signoff: $(RUN_DIR)/9_final.gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/oilbird_rsv || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=9_final || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
+	$(MAKE) --no-print-directory figures STAGE=9_final || failed="$$failed figures"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: all steps passed"

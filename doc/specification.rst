@@ -630,3 +630,44 @@ command packets. It also models the decoder states and the writes of a
 pass with their ordering rules. Its tests run with ``make refmodel-test``.
 ``make cases`` regenerates the testbench cases in ``tests/cases``, which
 are committed with the generator.
+
+10 Hand-off views
+=================
+
+``make handoff`` builds the views that chip integration receives from the
+final database and writes them into ``build/oilbird_rsv/handoff``. Each view
+is read back in a fresh session by the same target, which fails on a file
+that is missing, empty or unreadable, or whose pins differ from the
+abstract's.
+
+The hand-off files are listed below.
+
+==============================  ===========================================  ==================
+File                            Content                                      Corner
+==============================  ===========================================  ==================
+``oilbird_rsv.gds``             Layout, a copy of the final GDS              All
+``oilbird_rsv.lef``             Abstract with pins and obstructions          All
+``oilbird_rsv_ss.lib``          Timing model, functional mode                SS, 0.63 V, 100 C
+``oilbird_rsv_ff.lib``          Timing model, functional mode                FF, 0.77 V, 0 C
+``oilbird_rsv.v``               Netlist without taps, fill and decap         All
+``oilbird_rsv.spef``            Extracted parasitics of the netlist          SS and FF
+``oilbird_rsv_func.sdc``        Functional constraints                       SS and FF
+``oilbird_rsv_scan_shift.sdc``  Scan shift constraints                       SS and FF
+==============================  ===========================================  ==================
+
+The abstract obstructs the whole block on M1 to M7. Above M7 the block
+holds only its supply grid. The M9 straps are the VDD and VSS pins, and the
+M8 straps are obstructions as drawn, so the top can route between them.
+
+Each timing model is written in a session that loads its corner alone,
+because with both corners loaded the fast model takes the slow
+clock-to-output. The models are built from the functional constraints
+without ``set_driving_cell``, so no input arc holds a driver's delay. They
+carry no derate, so the top's derates apply to them as to any cell, and
+the SRAMs' extra 5% inside the block is not covered. ``scan_en`` and
+``test_mode`` are held low, so scan shift is timed on the netlist and SPEF
+with its own constraints. VDD and VSS appear in the models as inputs
+without arcs. The GDS holds the SRAM macros as empty cells, because the kit
+gives them as abstracts only. Both constraint files source
+``/opt/signoff/sdc.tcl``, whose procedures give the mean clock arrival that
+the port budgets count from.

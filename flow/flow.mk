@@ -17,7 +17,7 @@ FLOW_ENV    := RUN_DIR=$(RUN_DIR) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) THREAD
 OPENROAD    := openroad -no_init -no_splash -exit
 GUI_ENV     := QT_QPA_PLATFORM=offscreen
 
-.PHONY: synth floorplan pdn gpl place report ci-place check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pdn gpl place cts route final report ci-place check-floorplan flow-clean FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------
@@ -49,6 +49,11 @@ PDN_INPUTS       := $(COMMON_INPUTS) flow/pdn.tcl
 GPL_INPUTS       := $(COMMON_INPUTS) flow/global_place.tcl flow/spares.tcl \
                     $(wildcard flow/scan_stitch.tcl)
 PLACE_INPUTS     := $(COMMON_INPUTS) flow/place.tcl
+ROUTE_COMMON     := $(COMMON_INPUTS) flow/route_settings.tcl flow/route_load.tcl
+CTS_INPUTS       := $(ROUTE_COMMON) flow/cts.tcl
+GRT_INPUTS       := $(ROUTE_COMMON) flow/global_route.tcl
+DRT_INPUTS       := $(ROUTE_COMMON) flow/detail_route.tcl
+FINAL_INPUTS     := $(ROUTE_COMMON) flow/final.tcl
 REPORT_INPUTS    := $(COMMON_INPUTS) flow/report.tcl flow/picture.tcl
 
 # ----------------------------------------------------------------------
@@ -99,6 +104,41 @@ $(RUN_DIR)/5_place.odb: $(RUN_DIR)/5_place.hash
 	$(call run_stage,5_place,flow/place.tcl)
 
 # ----------------------------------------------------------------------
+# Clock tree, routing and the final database
+# ----------------------------------------------------------------------
+
+cts:   $(RUN_DIR)/6_cts.odb
+grt:   $(RUN_DIR)/7_grt.odb
+route: $(RUN_DIR)/8_route.odb
+final: $(RUN_DIR)/9_final.gds
+
+$(RUN_DIR)/6_cts.hash: $(RUN_DIR)/5_place.odb FORCE
+	$(call input_hash,$(RUN_DIR)/5_place.hash $(CTS_INPUTS))
+
+$(RUN_DIR)/6_cts.odb: $(RUN_DIR)/6_cts.hash
+	$(call run_stage,6_cts,flow/cts.tcl)
+
+$(RUN_DIR)/7_grt.hash: $(RUN_DIR)/6_cts.odb FORCE
+	$(call input_hash,$(RUN_DIR)/6_cts.hash $(GRT_INPUTS))
+
+$(RUN_DIR)/7_grt.odb: $(RUN_DIR)/7_grt.hash
+	$(call run_stage,7_grt,flow/global_route.tcl)
+
+$(RUN_DIR)/8_route.hash: $(RUN_DIR)/7_grt.odb FORCE
+	$(call input_hash,$(RUN_DIR)/7_grt.hash $(DRT_INPUTS))
+
+$(RUN_DIR)/8_route.odb: $(RUN_DIR)/8_route.hash
+	$(call run_stage,8_route,flow/detail_route.tcl)
+
+$(RUN_DIR)/9_final.hash: $(RUN_DIR)/8_route.odb FORCE
+	$(call input_hash,$(RUN_DIR)/8_route.hash $(FINAL_INPUTS) flow/stream_gds.py)
+
+$(RUN_DIR)/9_final.gds: $(RUN_DIR)/9_final.hash
+	$(call run_stage,9_final,flow/final.tcl)
+	@$(PYTHON_EXE) flow/stream_gds.py $(RUN_DIR)/9_final.def $(RUN_DIR)/9_final.gds \
+		> $(LOG_DIR)/9_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/9_gds.log; exit 1; }
+
+# ----------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------
 
@@ -125,6 +165,6 @@ ci-place: $(RUN_DIR)/4_gpl.odb
 	$(CHECK_FLOORPLAN) --def $(RUN_DIR)/4_gpl.def --global
 
 flow-clean:
-	rm -rf $(RUN_DIR)/[2-5]_* $(RUN_DIR)/report.hash $(RUN_DIR)/reports $(LOG_DIR)/[2-5]_*
+	rm -rf $(RUN_DIR)/[2-9]_* $(RUN_DIR)/report.hash $(RUN_DIR)/reports $(LOG_DIR)/[2-9]_*
 
 FORCE:

@@ -29,6 +29,11 @@ if {$width < 1200} {
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Heat Maps/Placement Density" visible true
 }
+# HEAT_MAP names one of the viewer's maps, such as "Routing Congestion"
+if {[info exists ::env(HEAT_MAP)]} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Heat Maps/$::env(HEAT_MAP)" visible true
+}
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$report_dir/$stage.png"}]
 save_image -area $area -resolution $resolution $picture
 

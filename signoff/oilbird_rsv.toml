@@ -114,3 +114,29 @@ sources.VSS = [
     ["M9", 206.16, 118.00],
     ["M9", 246.16, 118.00],
 ]
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["counter.count_gray", "counter.count_valid"]
+reason = "timestamp Gray count and its valid flag, each bit through a two-flop bit_sync into gpu_clk; the capture takes the count only while the synchronized flag is set"
+
+[[crossing]]
+scheme = "reset"
+from   = ["gpu_rst_n", "ref_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["gpu_rst_n", "ref_rst_n"]
+modes  = ["scan_shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the resets are held inactive by the tester"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en", "test_mode"]
+reason = "mode pins, constant in each sign-off mode"

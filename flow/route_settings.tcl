@@ -1,0 +1,53 @@
+# ======================================================================
+# route_settings.tcl
+# Flow settings from the clock tree on
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Fast corner
+# ----------------------------------------------------------------------
+
+# FF, 0.77 V, 0 C, for hold from the clock tree on
+set fast_liberty_files {}
+foreach vt {LVT SLVT} {
+    lappend fast_liberty_files \
+        $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_liberty_files \
+    $lib_dir/fakeram_256x128.lib \
+    $lib_dir/fakeram7_64x28.lib
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
+set cts_cluster_size     20
+set cts_cluster_diameter 40
+set sram_clock_pin       clk
+set sram_clock_lead      60
+set sram_clock_buffer    BUFx4_ASAP7_75t_L
+set sram_buffer_offset   3.0
+set sram_buffer_delay    66
+set sram_wire_delay      0.1
+set sram_tap_tries       3
+set sram_tap_tolerance   12
+set setup_margin_cts     0.0
+set hold_margin          5
+set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set route_min_layer      M2
+set route_max_layer      M7
+set route_threads        $::env(THREADS)
+set filler_masters       {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+                          DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
+                          DECAPx10_ASAP7_75t_R}
