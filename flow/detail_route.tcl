@@ -13,9 +13,18 @@ read_guides $run_dir/7_grt.guide
 # Fill and decap
 # ----------------------------------------------------------------------
 
+# The settings name the R fill cells. A gap takes only fill of the
+# implant beside it, so the L and SL flavours join them.
+set fill_cells $filler_masters
+foreach flavour {L SL} {
+    foreach cell $filler_masters {
+        lappend fill_cells [regsub {_R$} $cell _$flavour]
+    }
+}
+
 # Decap goes in ahead of routing, since one added later can break
 # spacing to the wires beside it.
-filler_placement $filler_masters
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supply_pins
@@ -24,10 +33,9 @@ check_supply_pins
 # Detailed route
 # ----------------------------------------------------------------------
 
+# The layers come from set_routing_layers, M2 to M7
 detailed_route \
     -output_drc $report_dir/8_route_drc.rpt \
-    -bottom_routing_layer $route_min_layer \
-    -top_routing_layer $route_max_layer \
     -save_guide_updates \
     -verbose 1
 

@@ -121,7 +121,7 @@ sources.VSS = [
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["counter.count_gray", "counter.count_valid"]
+from   = ["counter.count_gray[*]_reg", "counter.count_valid_reg"]
 reason = "timestamp Gray count and its valid flag, each bit through a two-flop bit_sync into gpu_clk; the capture takes the count only while the synchronized flag is set"
 
 [[crossing]]
@@ -140,3 +140,20 @@ reason = "test_mode bypasses the reset synchronizers in shift, and the resets ar
 scheme = "static"
 from   = ["scan_en", "test_mode"]
 reason = "mode pins, constant in each sign-off mode"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]",
+          "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]",
+          "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]",
+          "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
+reason = "no command packet names these bits (interface, section 2), so the decoder ignores them"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awburst", "axi_awcache", "axi_awprot", "axi_awqos", "axi_awsize", "axi_wstrb"]
+reason = "fixed AXI write attributes: INCR bursts of full 32-byte beats with every strobe set (interface, section 1.4, constant outputs)"
