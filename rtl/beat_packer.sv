@@ -235,8 +235,15 @@ module beat_packer (
 
     always_ff @(posedge clk) begin
         if (ring_valid) begin
-            held_bytes               <= wraps ? carry_beat : merged_beat;
-            codes[6*pair_index +: 6] <= ring_codes;
+            held_bytes <= wraps ? carry_beat : merged_beat;
+            // Each slice is written under its own compare. Yosys writes a
+            // variable part-select as a select from a negative offset,
+            // which Verilator evaluates wrongly.
+            for (int pair = 0; pair < 32; pair++) begin
+                if (pair_index == 5'(pair)) begin
+                    codes[6*pair +: 6] <= ring_codes;
+                end
+            end
         end
     end
 

@@ -63,7 +63,14 @@ module block_compressor #(
 
     always_ff @(posedge clk) begin
         if (lane_valid) begin
-            block_pixels[LANES*32*group +: LANES*32] <= pixels;
+            // Each slice is written under its own compare. Yosys writes a
+            // variable part-select as a select from a negative offset,
+            // which Verilator evaluates wrongly.
+            for (int slice = 0; slice < GROUPS; slice++) begin
+                if (group == GROUP_BITS'(slice)) begin
+                    block_pixels[LANES*32*slice +: LANES*32] <= pixels;
+                end
+            end
             group_minimum <= group_minimum_next;
             for (int channel = 0; channel < 4; channel++) begin
                 earlier_minimum[8*channel +: 8] <= group == '0 ? 8'hFF
