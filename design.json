@@ -74,7 +74,8 @@
       "+test=ref_reset",
       "+test=responses",
       "+test=passes",
-      "+test=pass_end"
+      "+test=pass_end",
+      "+test=bank_conflict"
     ],
     "timescale": "1ns/1ps"
   },
