@@ -30,7 +30,7 @@ SIGNOFF_CONFIG := signoff/oilbird_rsv.toml
 ci: refmodel-test ci-function ci-place ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 
 ci-early: $(RUN_DIR)/4_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/4_gpl.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early

@@ -25,6 +25,9 @@ for 943 ps at the SS corner (0.63 V, 100 C). It has about 50,000 cells and
 in *Oilbird-RSV interface*, and the signals between units in *Oilbird-RSV
 unit interfaces*. This document does not repeat them.
 
+The RTL is frozen at commit ``8ac1f84``. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
 1.1 Units
 ---------
 

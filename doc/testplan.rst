@@ -122,7 +122,7 @@ the release.
 3 Runs
 ======
 
-The bench has the eight runs listed below.
+The bench has the ten runs listed below.
 
 ============================  ==================================================  ================
 Run                           Drives                                              Review cases
@@ -162,6 +162,10 @@ Run                           Drives                                            
                               tile's AW, then while the younger pass holds all
                               64 IDs and the older pass's bursts are answered
                               one at a time
+``+test=bank_conflict``       Six rounds of 40 raw tiles held behind ``wready``   R3
+                              until staging is full, then drained with short
+                              W stalls, so the reader holds the packer's bank
+                              while tiles end
 ============================  ==================================================  ================
 
 Each run also checks that its case occurred. The run ``responses`` requires
@@ -171,7 +175,8 @@ one cycle. The run ``passes`` requires a held third setup and two
 back-to-back retirements in one bitmap row. The run ``pass_end`` requires,
 before each release, every tile of the older pass retired and its bitmap not
 yet started, with an AW waiting at the pin in the first case and all 64 IDs
-in use in the second. The run ``ref_reset`` requires a
+in use in the second. The run ``bank_conflict`` requires the ingress to be
+held through at least 8 W beats in a row. The run ``ref_reset`` requires a
 fence formed during a ref_clk reset. The run ``raw_stall`` requires at most
 1.05 x max(33, 256/LANES) cycles a raw tile with ready high, which a master
 that loses a cycle per W beat (R1) or a packer that wins bank conflicts (R3)
@@ -216,7 +221,8 @@ which the sign-off bench never does.
 =========
 
 The runs below were made with ``make bench`` (LANES = 4, the design's
-value). Times are wall-clock seconds for one run on the project machine.
+value). Times are wall-clock seconds for one run on the project machine;
+n/t marks a run that was not timed alone.
 
 ================================  ======  ======  ========================================
 Run                               Result  Time    Figures and notes
@@ -230,10 +236,11 @@ Run                               Result  Time    Figures and notes
 ``+test=responses``               Pass    0.66 s  64 IDs, 4 same-cycle issue and response
 ``+test=passes``                  Pass    0.51 s  Two back-to-back retirements in row 0
 ``+test=pass_end``                Pass    0.40 s  Both pass-end waits reached
+``+test=bank_conflict``           Pass    n/t     Ingress held through 28 W beats in a row
 ================================  ======  ======  ========================================
 
 ``make bench-lanes8`` builds the same bench with LANES = 8 and passes all
-nine runs, with tile_cycles 32.29 (ratio 1.009) and raw_tile_cycles 33.99
+ten runs, with tile_cycles 32.29 (ratio 1.009) and raw_tile_cycles 33.99
 against a bound of 34.65. Workload seeds 1 to 6 pass at both sizes.
 
 Before the commit "Return ingress credits when a pair reaches the write
