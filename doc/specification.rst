@@ -184,12 +184,21 @@ The only crossing is the 64-bit Gray bus and its valid flag into
 period, with its clock latency ignored and its hold check removed. The
 reset inputs are asynchronous and carry a bounded maximum delay as well.
 
-The gpu_clk tree has its own balanced branch for the south band, whose
-registers are port registers and must land inside the sign-off port-skew
-window. That branch is aimed slightly early at FF so that input registers
-keep hold with zero external delay. The SRAM clock pins are tapped about
-60 ps ahead of the register leaves. LVT cells carry the flops and the clock
-tree.
+Each clock has one buffered H-tree of LVT buffers (BUFx4 to BUFx16f), with
+sinks clustered in groups of up to 20 within 40 um. The port registers sit
+together in the south band, so the tree's clusters there hold mostly port
+registers and the tree balances them against each other and against the
+mean of all registers, which is what the sign-off port-skew window
+measures. A separate south branch was planned
+and found unnecessary, since the port registers of the first tree already
+lay within 20 ps of each other at SS. Input registers that miss hold with
+zero external delay get delay cells ahead of them from hold repair.
+
+The SRAM clock pins are taken off the tree while it is built, because the
+tree builder would put the macros on a subtree of their own far ahead of
+the registers. Each SRAM then gets a BUFx4 of its own beside its clock pin,
+fed from the ungated tree net that brings the pin within 12 ps of 60 ps
+ahead of the registers' mean latency at SS.
 
 The limits on each built tree are listed below. They are nominal SS delays
 without derate at the clock pins of the flops, so the SRAM clock pins,
