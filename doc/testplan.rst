@@ -109,6 +109,9 @@ Watchdog                           A transfer at least every 20,000 cycles while
                                    and a cycle limit per run
 End of run                         Every pass fenced, every list empty, every burst paired and
                                    every ID free
+Unit lockstep (``rtl-lockstep``)   The synthesized gates of all eight ``tile_list`` instances and
+                                   of ``axi_write_master`` match their RTL at every output and
+                                   flip-flop each cycle, under random inputs and resets
 =================================  ===============================================================
 
 The bench counts the ref_clk edges at which ``ref_rst_n`` is high since it

@@ -1,12 +1,12 @@
 # ======================================================================
 # checks.mk
-# Scan shift, four-state reset and design figure checks
+# Scan shift, reset, lockstep and design figure checks
 # ======================================================================
 
 CHECK_DIR    := $(BUILD)/checks
 MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
 
-.PHONY: scan-shift xprop figures
+.PHONY: scan-shift xprop rtl-lockstep figures
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
@@ -32,6 +32,22 @@ xprop: $(NETLIST)
 		--netlist $(NETLIST) \
 		--models  $(MACRO_MODELS) \
 		--out     $(CHECK_DIR)/xprop
+
+# ----------------------------------------------------------------------
+# Unit RTL against synthesized gates
+# ----------------------------------------------------------------------
+
+# LOCKSTEP_SYNTH picks another synthesis folder. Only the design's own
+# folder is built first.
+LOCKSTEP_SYNTH   ?= $(SYNTH_DIR)
+LOCKSTEP_THREADS := 4
+
+rtl-lockstep: $(if $(filter $(SYNTH_DIR),$(LOCKSTEP_SYNTH)),$(NETLIST))
+	python3 scripts/rtl_lockstep.py \
+		--synth-dir $(LOCKSTEP_SYNTH) \
+		--models    $(MACRO_MODELS) \
+		--out       $(CHECK_DIR)/rtl_lockstep \
+		--threads   $(LOCKSTEP_THREADS)
 
 # ----------------------------------------------------------------------
 # Design figures against the specification
