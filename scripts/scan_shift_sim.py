@@ -174,18 +174,30 @@ def write_cell_models(masters, macros, out_dir, timeout):
     defined = set(re.findall(r"^module\s+(\S+?)\s*\(", open(cells_path).read(), re.MULTILINE))
     defined |= set(macros)
     extra = []
+    physical = set()
     for master, pin_count in sorted(masters.items()):
         if master in defined:
             continue
         if master.startswith("ICG"):
             extra.append(ICG_MODEL.format(name=master))
         elif pin_count == 0:
-            extra.append(f"module {master} ();\nendmodule\n")
+            physical.add(master)
         else:
             raise CannotRun(f"no model for cell {master}")
     with open(os.path.join(out_dir, "cells_extra.v"), "w") as file:
         file.write("".join(extra))
-    return [cells_path, os.path.join(out_dir, "cells_extra.v")]
+    return [cells_path, os.path.join(out_dir, "cells_extra.v")], physical
+
+
+def drop_physical(instances, physical):
+    """Removes tap, fill and decap instances and counts them by family."""
+    dropped = {}
+    for name, (cell, _, _) in list(instances.items()):
+        if cell in physical:
+            del instances[name]
+            family = re.match(r"^[A-Z]*", cell).group(0) or cell
+            dropped[family] = dropped.get(family, 0) + 1
+    return dropped
 
 
 def macro_names(model_paths):
@@ -476,8 +488,10 @@ def main():
         unlisted = sorted(name for name, (_, _, pins) in instances.items()
                           if is_scan_flop(pins) and name not in listed)
 
+        # Taps, fill and decap have no Liberty function and no signal pin
         macros = macro_names(args.models)
-        cell_files = write_cell_models(design["masters"], macros, args.out, args.timeout)
+        cell_files, physical = write_cell_models(design["masters"], macros, args.out, args.timeout)
+        dropped = drop_physical(instances, physical)
         directions = read_directions(cell_files + args.models)
         cone = os.path.join(args.out, "shift_cone.v")
         probe_width = -(-len(references) // 4096) * 4096
@@ -535,6 +549,9 @@ def main():
 
     print(f"{len(chains)} chains, {len(references)} flops, {kept} of {len(instances)} cells "
           f"in the shift cone, {cycles} shift cycles at 10 ns")
+    if dropped:
+        print(f"{sum(dropped.values())} physical-only cells left out: " +
+              ", ".join(f"{family} {count}" for family, count in sorted(dropped.items())))
     failures = check(chains, streams, outputs, snaps, cycles)
     if unlisted:
         print(f"{len(unlisted)} scan flops are on no listed chain, first {unlisted[0]}  FAIL")
