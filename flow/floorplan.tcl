@@ -139,11 +139,13 @@ foreach pair $pairs index {0 1 2} {
 set list_master [[lindex $tile_lists 0] getMaster]
 set list_height [microns [$list_master getHeight]]
 set list_y      [snap_down [expr {$core_top - $list_height}] $macro_y_grid]
+# A gap between the lists, since an abutting macro's obstruction breaks
+# M4 spacing to the wire on the read data pin beside it
 foreach inst [by_name $tile_lists] {
     place_at $inst $core_left $list_y MY
-    set list_y [expr {$list_y - $list_height}]
+    set list_y [expr {$list_y - $list_height - $list_gap}]
 }
-set column_bottom [expr {$list_y + $list_height}]
+set column_bottom [expr {$list_y + $list_height + $list_gap}]
 
 # ----------------------------------------------------------------------
 # Keep-outs and taps

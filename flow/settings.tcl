@@ -58,6 +58,7 @@ set staging_pattern    *staging*
 set channel_width      14.0
 set macro_halo         1.08
 set macro_y_grid       0.048
+set list_gap           0.576
 
 # Soft blockage over each channel mouth, in um from the macro bottom edge
 set channel_mouth_depth 0.0
