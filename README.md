@@ -10,30 +10,37 @@ writes the pass's bitmap of written tiles and then its fence record. The
 block is flat (`oilbird_rsv`), in ASAP7, with 14 SRAM macros, for 943 ps
 at SS, 0.63 V, 100 C.
 
-![Placed oilbird_rsv, placement density with the macros in dark red](runs/pictures/place.png)
+![Routed oilbird_rsv of run 4: the staging and bitmap SRAMs along the north edge, the tile lists in the west column](runs/pictures/route.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it (`runs/index.rst`). Placement
-figures come from run 2, a clean checkout of commit `c368fce`, timed by
-the flow at SS before the clock tree; function figures come from the
-sign-off command at commit `c5b6dd5`, whose RTL is the same.
+measured figure and the run that made it (`runs/index.rst`). Implementation
+figures come from run 4, built from an empty build folder with the inputs
+of commit `e391b27` (RTL frozen at `8ac1f84`); function figures come from
+run 5, the sign-off command's function checks at commit `6eb1495`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| gpu_clk setup at SS, 943 ps | WNS >= 0 at sign-off; >= -47 ps after placement | +53.0 ps, TNS 0, after detailed placement, ideal clocks | run 2, `make place` |
-| Throughput, tile_cycles x lanes / 256 | at most 1.05 | 1.000 (64.02 cycles a tile, LANES = 4) | `signoff` bench, run `+test=workload` |
+| gpu_clk setup at SS, 943 ps | WNS >= 0 at sign-off | met in both modes at SS and FF; +26.6 ps by the flow's own extracted timing | run 4, `signoff` slack |
+| Hold | >= 0 at sign-off | -6.1 ps at FF (13 endpoints), -0.69 ps at SS (1) | run 4, `signoff` slack |
+| Throughput, tile_cycles x lanes / 256 | at most 1.05 | 1.000 (64.02 cycles a tile, LANES = 4) | run 5, `+test=workload` |
 | Throughput at LANES = 8 | at most 1.05 | 1.009 (32.29 cycles a tile) | `make bench-lanes8` |
-| Cells | about 50,000, limit 100,000 | 93,629 after synthesis (flat), 94,456 after placement | run 2 |
-| SLVT share of cells | at most 32% | 12.4% | run 2 |
-| Utilization | 52% starting figure | 52.5% with taps | run 2 |
-| Outline | 2:1 | core 265.2 x 132.6 um, ratio 2.000 | run 2, `make check-floorplan` |
-| Scan | 16 gpu_clk chains of equal length, one ref_clk chain | 16 x 1,109 to 1,110 flops, 1 x 130; shift simulation passes on all 17 | run 2, `make scan-shift` |
-| Spare cells | about 2% of cell area | 152 groups, 2.0% | run 2 |
-| Four-state reset check | no unknown control output after reset | passes on the synthesized netlist of run 2; failed on `axi_wlast` before commit `0ba20b4` | run 2, `make xprop` |
-| Sign-off function checks | lock, design, bench, mutants pass | lock, design, bench pass; mutants open | run 3 |
-| Clock tree, hold, routing, IR drop, power, DRC, LVS, sign-off timing | see the specification | not run yet | |
+| Cells | about 50,000, limit 100,000 | 93,730 after synthesis (flat) | run 4 |
+| SLVT share of cells | at most 32% | 11.0% after routing | run 4, `make figures` |
+| Utilization | 52% at the floorplan, at most 60% later | 51.8% at the floorplan, 56.8% after routing | run 4, `make figures` |
+| Scan | 16 gpu_clk chains of equal length, one ref_clk chain | 16 x 1,109 to 1,110 flops, 1 x 130 | run 4, `make figures` |
+| Spare cells | 1.5% to 2.5% of cell area | 1.8% | run 4, `make figures` |
+| Routing | no overflow, no marker, signals on M2 to M7 | overflow 0 at global route; 7 M4 spacing markers after detailed routing | run 4, `signoff` routing |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | run 5 |
+| Mutants | 26 of 30, 14 of 20 in control logic | passes both bars | run 5 |
+| Four-state reset check | no unknown control output after reset | passes on the synthesized netlist | `make xprop` |
+| Static IR drop | at most 3% a rail | 17.4% on VDD, 10.3% on VSS, at the tile lists | run 4, `signoff` ir |
+| DRC, LVS | clean | both pass | run 4, `signoff` drc, lvs |
+| Gate-level simulation | every run on both netlists | 20 of 20 | run 4, `signoff` gatesim |
+| Equivalence and structure | final = synthesized netlist | pass; the rtl check is open as a tool item | run 4, `signoff` |
+| Clock skew (own script) | at most 47 ps | gpu_clk 65.6 ps, ref_clk 2.1 ps; south port registers 6.0 ps | run 4, `make figures` |
+| Scan shift, four-state, lockstep | own checks pass | all three pass on run 4's netlists | `make scan-shift`, `xprop`, `rtl-lockstep` |
 
 ## Status
 
@@ -43,24 +50,36 @@ The design is not signed off. Closed at this commit:
 - Murphi models of the write, response, bitmap and fence protocol
   (`make model`, outside CI), each invariant seen to fail on a broken rule.
 - Bit-exact Python reference model with its tests (`make refmodel-test`).
-- Full RTL with all 14 macros behind wrappers; LANES = 4, chosen after
-  the first synthesis as the value nearer 50,000 cells, and LANES = 8 also
-  passing the bench.
-- Top-level testbench of eight runs, passing at both sizes.
-- Synthesis, floorplan, power grid, scan insertion and stitching, spare
-  cells, global and detailed placement meeting setup at SS.
+- Full RTL with all 14 macros behind wrappers, frozen at `8ac1f84`;
+  LANES = 4, with LANES = 8 also passing the bench.
+- Top-level testbench of ten runs: 100% of lines and branches, mutants at
+  both bars.
+- The flow from synthesis to GDS: floorplan, power grid, scan, spare
+  cells, placement, clock trees with SRAM taps, global and detailed
+  routing with fill, extraction, GDS and the hand-off views
+  (`make handoff`).
 
-Open, each with its entry in `signoff/pending` where the sign-off command
+Open, each with its row in `signoff/pending` where the sign-off command
 judges it:
-- Mutants: the bench fails on the RTL as Yosys reads it flat, although the
-  RTL and each unit read alone pass (`runs/signoff-function.rst`). No
-  mutant has been drawn yet.
-- Coverage, gate-level simulation, equivalence, structure and crossings
-  have not been run.
-- Clock tree, routing, GDS and the full sign-off run have not started, so
-  hold, IR drop, power, DRC and LVS have no figures.
-- Global placement takes about 20 minutes, so CI takes about 32 against an
-  aim of 20.
+- Hold: 13 endpoints miss by up to 6.1 ps at FF and one scan input by
+  0.69 ps at SS, and 8 pins of one net exceed the slew limit by up to
+  16 ps. The routed database has had no repair round yet; a scripted
+  repair stage on it is the next step.
+- Routing: 7 M4 spacing markers at the abutting tile-list macros. The
+  floorplan gap that removes their cause (`29ece13`) is not yet routed.
+- Scan ports: five scan ports meet logic without a port buffer, because the
+  chains are stitched after the port buffers are placed.
+- Static IR drop: 17.4% on VDD and 10.3% on VSS at the tile lists against
+  3%; cause not confirmed.
+- The rtl check (final netlist against the RTL) is open as a `tool:` item:
+  the command pairs registers by name where synthesis reused names.
+  `make rtl-lockstep` stands in and passes. The next synthesis keeps the
+  names (`memory -nowiden`, `-nofsm`).
+- The project's own clock figures miss the specification's 47 ps skew bar
+  for gpu_clk (65.6 ps at SS, extracted); sign-off timing itself passes
+  setup.
+- Detailed routing took 3 hours 17 minutes on 8 threads, so `make
+  signoff` takes about four and a half hours.
 - The stepping B0 has not started.
 
 The block is flat, so no flat-timing script across levels is needed.
@@ -77,10 +96,17 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's tests, `signoff run signoff/oilbird_rsv.toml
---only lock,design,bench,mutants`, the flow through global placement with
-the floorplan and scan check, and `signoff run --early` on the placed
-database. The sign-off command is required: only its SIGNOFF PASS signs
-the design off, and the project neither wraps nor repeats its checks.
+--only lock,design,bench,coverage,mutants`, the flow through global
+placement with the floorplan and scan check, and `signoff run --early` on
+the placed database. The sign-off command is required: only its SIGNOFF
+PASS signs the design off, and the project neither wraps nor repeats its
+checks. Where the command cannot judge an item, its pending row starts with
+`tool:` and names the project's own check that stands in.
+
+`make signoff` rebuilds every result from a clean checkout to GDS (about
+four and a half hours on 8 threads, three of them in detailed routing), runs
+the whole sign-off command and then the project's own scripts, and fails
+if any of them does. It runs outside CI.
 
 Other targets:
 
@@ -89,8 +115,12 @@ Other targets:
 | `make bench` | Builds the testbench with Verilator and runs every run |
 | `make bench-lanes8` | The same at LANES = 8 |
 | `make model` | Runs both Murphi models |
-| `make synth floorplan pdn gpl place report` | The flow, one checkpoint a stage in `build/oilbird_rsv/` |
-| `make scan-shift`, `make xprop` | The scan shift simulation and the four-state reset check |
+| `make synth floorplan pdn gpl place cts grt route final` | The flow, one checkpoint a stage in `build/oilbird_rsv/`, `9_final.gds` last |
+| `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make scan-shift` | Shift simulation through all 17 chains (`SCAN_STAGE` picks the database) |
+| `make xprop` | Four-state reset check of the control outputs (Icarus) |
+| `make figures` | Utilization, SLVT and spare share, chains, clock skew and insertion (`STAGE`) |
+| `make rtl-lockstep` | Gate-by-gate lockstep of the tile lists and write master against the RTL |
 
 `build/` is a link to a folder outside the checkout. Each stage is redone
 when the content of its inputs changes.
