@@ -174,12 +174,24 @@ parasitics   pass
 slack        fail      hold -6.1 ps at FF (13 endpoints), -0.69 ps at SS (1)
 electrical   fail      slew 0.336 ns against 0.32 ns (8 pins); 5 scan ports
                        without a buffer
-clocks       --        not finished when this record was written
-sdc          --        not finished when this record was written
-constrained  --        not finished when this record was written
-exceptions   --        not finished when this record was written
-antenna      --        not finished when this record was written
+clocks       fail      clock-pin slew 136.9 ps at TT against 60 ps (3 pins);
+                       latency 324 ps, skew 61.1 ps, port skew 36.5 ps
+sdc          pass
+constrained  pass
+exceptions   pass      12 exceptions over 2,390 endpoints
+antenna      n/a       the kit has no antenna rules
+goals        pass      tile_rate 1.0003
+record       n/a       17 figures written to runs/signoff.csv
 ===========  ========  ==========================================================
+
+The verdict was SIGNOFF FAIL: 22 checks passed; routing, ir, slack,
+clocks and electrical failed; rtl is open; frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge. The run took 56 minutes,
+most of it in the timing audits of the two modes. Setup slack is
++26.6 ps, hold slack -6.1 ps, power 114.1 mW on the sustained workload
+(73.7 mW of it in the macros, 8.8 mW in the clock network), and cell area
+14,652 um2. ``runs/signoff.csv`` holds the recorded figures; the command
+wrote it with ``--record``.
 
 The IR drop peaks at the tile-list macros of the west column, 122 mV on
 VDD at (9.5, 125.8) um and 71.9 mV on VSS at (9.5, 113.4) um, far above
@@ -203,11 +215,11 @@ The figure script measured the extracted ``9_final`` at SS without derate:
 gpu_clk insertion 183 to 248 ps (mean 194 ps), the 1,700 south port
 registers within 6.0 ps of each other, the SRAM clock pins 75.6 ps ahead
 of the register mean, ref_clk skew 2.1 ps, utilization 56.8%, SLVT share
-11.0% and spare share 1.8%. Its insertion delays are lower than the FF
-clock arrivals in the flow's hold report (182 to 237 ps), which suggests
-that its extraction path, first used on this run, does not annotate every
-clock net; that figure script is to be checked against sign-off's own
-clock figures before its bars are judged.
+11.0% and spare share 1.8%. Its skew agrees with sign-off's (61.1 ps), but
+its insertion delays are well below sign-off's clock latency of 324 ps and
+below the FF clock arrivals in the flow's hold report (182 to 237 ps), so
+its extraction path, first used on this run, may not annotate every clock
+net. That is to be settled before its insertion bar is judged.
 
 9 Open
 ======
