@@ -40,7 +40,7 @@ run 5, the sign-off command's function checks at commit `6eb1495`.
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 22 pass; routing, ir, slack, clocks, electrical fail; rtl open | run 4 |
 | Gate-level simulation | every run on both netlists | 20 of 20 | run 4, `signoff` gatesim |
 | Equivalence and structure | final = synthesized netlist | pass; the rtl check is open as a tool item | run 4, `signoff` |
-| Clock tree | clock-pin slew at most 60 ps at TT, port registers in the skew window | port skew 36.5 ps passes; slew 136.9 ps at 3 ref_clk pins; latency 324 ps, skew 61.1 ps | run 4, `signoff` clocks |
+| Clock tree | clock-pin slew at most 60 ps at TT, port registers in the skew window | port skew 36.5 ps passes; slew 136.9 ps at 3 pins, the worst a ref_clk pin; latency 324 ps, skew 61.1 ps | run 4, `signoff` clocks |
 | Clock skew (own script) | at most 47 ps | gpu_clk 65.6 ps, ref_clk 2.1 ps; south port registers 6.0 ps | run 4, `make figures` |
 | Power on the sustained workload | reported | 114.1 mW (73.7 mW in the macros) | run 4, `signoff` power |
 | Scan shift, four-state, lockstep | own checks pass | all three pass on run 4's netlists | `make scan-shift`, `xprop`, `rtl-lockstep` |
@@ -72,7 +72,8 @@ judges it:
   floorplan gap that removes their cause (`29ece13`) is not yet routed.
 - Scan ports: five scan ports meet logic without a port buffer, because the
   chains are stitched after the port buffers are placed.
-- Clock-pin slew: 136.9 ps at TT against 60 ps at three ref_clk pins.
+- Clock-pin slew: 136.9 ps at TT against 60 ps at three pins, the worst on
+  the ref_clk reset synchronizer.
 - Static IR drop: 17.4% on VDD and 10.3% on VSS at the tile lists against
   3%; cause not confirmed.
 - The rtl check (final netlist against the RTL) is open as a `tool:` item:
