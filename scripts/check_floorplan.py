@@ -216,7 +216,11 @@ def check(arguments):
             faults.append("%s stands where a %s macro belongs" % (name, pattern))
     if rams and abs(box(macros[rams[-1][1]])[2] - core[2]) > 1e-6:
         faults.append("the bitmap pair is not flush with the east edge")
+    # The first list is flush north; each later one sits list_gap below
+    # the one above it (flow/floorplan.tcl), to within a placement grid
+    list_gap = float(settings["list_gap"])
     column_top = core[3]
+    wanted_gap = 0.0
     for _, name in lists:
         component = macros[name]
         left, bottom, right, top = box(component)
@@ -224,9 +228,12 @@ def check(arguments):
             faults.append("%s is %s, its pins do not face east" % (name, component["orient"]))
         if abs(left - core[0]) > 1e-6:
             faults.append("%s is not flush with the west edge" % name)
-        if column_top - top >= grid:
-            faults.append("%s leaves a gap in the tile-list column" % name)
+        gap = column_top - top
+        if gap < wanted_gap - 1e-6 or gap - wanted_gap >= grid:
+            faults.append("%s stands %.3f um below the macro above, not %.3f um"
+                          % (name, gap, wanted_gap))
         column_top = bottom
+        wanted_gap = list_gap
     column_bottom = column_top
 
     # Keep-outs
