@@ -13,6 +13,7 @@ namespace eval scan {
   variable dbu [[ord::get_db_block] getDbUnitsPerMicron]
   variable clock_cache
   array set clock_cache {}
+  variable port_buffer BUFx2_ASAP7_75t_L
 }
 
 # ----------------------------------------------------------------------
@@ -275,6 +276,22 @@ proc scan::output_net {inst} {
   return $net
 }
 
+# A port buffer beside the pin, for ports that buffer_ports left bare
+proc scan::port_buffer {port name} {
+  variable dbu
+  variable port_buffer
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $port_buffer]
+  set inst   [odb::dbInst_create $block $master $name]
+  set core   [$block getCoreArea]
+  lassign [scan::port_center $port] x y
+  set x [expr {min(max(round($x * $dbu), [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(round($y * $dbu), [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # scan_out is tied low in the RTL. The tie cell, found through any port
 # buffer, is removed and the port side is moved onto the last flop.
 proc scan::connect_scan_out {port net} {
@@ -300,6 +317,12 @@ proc scan::connect_scan_out {port net} {
   }
 
   $sink disconnect
+  if {$sink eq $port} {
+    set buffer [scan::port_buffer $port "[string map {[ _ ] {}} [$port getName]]_buffer"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create [ord::get_db_block] "[$buffer getName]_out"]
+    [$buffer findITerm Y] connect $net
+  }
   $sink connect $net
   if {[llength [$found getITerms]] == 1 && ![llength [$found getBTerms]]} {
     odb::dbInst_destroy $inst
@@ -356,6 +379,11 @@ foreach region $regions {
       set in_net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
       $buffer_output connect $in_net
     }
+  } else {
+    set buffer [scan::port_buffer $in_port "scan_in_${chain}_buffer"]
+    [$buffer findITerm A] connect $in_net
+    set in_net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$buffer findITerm Y] connect $in_net
   }
 
   set previous $in_net
