@@ -91,6 +91,13 @@ read_slang --ignore-assertions --keep-hierarchy \
 
 hierarchy -check -top $top
 
+# Memories become registers word by word, and state machines keep their
+# encoding, so that every flop is named after its RTL bit. A widened
+# memory or a recoded state register gives names that pair with other
+# bits when the netlist is compared with the RTL.
+yosys proc
+yosys memory -nowiden
+
 # ----------------------------------------------------------------------
 # Generic synthesis, one module a unit
 # ----------------------------------------------------------------------
@@ -119,7 +126,7 @@ foreach module [tee -q -s result.string select -list-mod =*] {
 }
 
 # Kogge-Stone carry chains instead of ripple, and no full-adder cells.
-synth -top $top -flatten -noabc \
+synth -top $top -flatten -noabc -nofsm \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 opt -purge
