@@ -52,13 +52,28 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Macro grid
 # ----------------------------------------------------------------------
 
-# The core M5 straps cross each macro's M4 supply bars, and this grid only
-# drops the vias onto them
+# The core M5 straps cross each staging and bitmap macro's M4 supply bars,
+# and this grid only drops the vias onto them
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-    -cells [list $staging_macro $tile_list_macro] \
+    -cells $staging_macro \
     -halo [lrepeat 4 $macro_halo]
 
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Tile lists are strapped up to M7 at close pitch. Their grids stop at the
+# macro edge in y, since the lists stand closer than two halos apart.
+define_pdn_grid -name tile_lists -voltage_domains CORE -macro \
+    -cells $tile_list_macro \
+    -halo [list $macro_halo 0 $macro_halo 0]
+
+add_straps tile_lists $list_m5_straps
+add_straps tile_lists $list_m6_straps
+add_straps tile_lists $list_m7_straps
+
+add_pdn_connect -grid tile_lists -layers {M4 M5}
+add_pdn_connect -grid tile_lists -layers {M5 M6}
+add_pdn_connect -grid tile_lists -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid tile_lists -layers {M7 M8}
 
 pdngen
 

@@ -88,9 +88,15 @@ set tap_distance       25
 set rail_straps   {    M1     0.018  {}       0.54    0      }
 set m5_straps     {    M5     0.12   0.072    5.4     0.300  }
 set m6_straps     {    M6     0.288  0.096    5.4     0.513  }
-set m7_straps     {    M7     0.544  0.096    21.6    2.700  }
-set m8_straps     {    M8     1.6    1.6      20.0    4.0    }
-set m9_straps     {    M9     1.6    1.6      20.0    4.0    }
+set m7_straps     {    M7     0.544  0.096    5.4     2.700  }
+set m8_straps     {    M8     2.0    1.0      6.0     2.0    }
+set m9_straps     {    M9     2.0    1.0      6.0     2.0    }
+
+# Tile lists draw several times the current per area of the logic around
+# them, in a corner away from the bumps, so they get straps of their own
+set list_m5_straps {   M5     0.12   0.072    1.08    0.300  }
+set list_m6_straps {   M6     0.288  0.096    1.536   0.300  }
+set list_m7_straps {   M7     0.544  0.096    2.7     0.300  }
 
 # Via arrays that the deck accepts between straps
 set m6_m7_cut_pitch    {0.34 0.08}
