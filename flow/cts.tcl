@@ -38,6 +38,57 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# ----------------------------------------------------------------------
+# Remote clock sinks
+# ----------------------------------------------------------------------
+
+# The tree builder can leave a few sinks far from their leaf buffer (the
+# ref_clk reset synchronizer, 130 um from it, at 137 ps of clock slew).
+# Sinks beyond the reach get a buffer of their own beside them.
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set reach [ord::microns_to_dbu $clock_sink_reach]
+set remote_master [[ord::get_db] findMaster $clock_sink_buffer]
+foreach driver [$block getInsts] {
+    if {![string match clkbuf_* [$driver getName]]} continue
+    set net [[$driver findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    lassign [inst_center $driver] driver_x driver_y
+    set remote {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [string match clkbuf_* [[$iterm getInst] getName]]} continue
+        lassign [inst_center [$iterm getInst]] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+            lappend remote $iterm
+        }
+    }
+    if {![llength $remote]} continue
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $remote {
+        lassign [inst_center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set name   [$net getName]_remote
+    set buffer [odb::dbInst_create $block $remote_master clkbuf_remote_[$driver getName]]
+    $buffer setLocation [expr {$sum_x / [llength $remote]}] [expr {$sum_y / [llength $remote]}]
+    $buffer setPlacementStatus PLACED
+    set remote_net [odb::dbNet_create $block $name]
+    $remote_net setSigType CLOCK
+    foreach iterm $remote {
+        $iterm disconnect
+        $iterm connect $remote_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $remote_net
+    puts "remote clock sinks: [llength $remote] on [$net getName] now on [$buffer getName]"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
