@@ -3,9 +3,10 @@
 # Build, test and implementation targets for oilbird_rsv
 # ======================================================================
 
-SHELL        := /bin/bash
-BUILD        := build
-THREADS      ?= 8
+SHELL         := /bin/bash
+BUILD         := build
+THREADS       ?= 8
+ROUTE_THREADS ?= 12
 
 .PHONY: all ci ci-function ci-early signoff clean
 

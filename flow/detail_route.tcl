@@ -13,15 +13,6 @@ read_guides $run_dir/7_grt.guide
 # Fill and decap
 # ----------------------------------------------------------------------
 
-# The settings name the R fill cells. A gap takes only fill of the
-# implant beside it, so the L and SL flavours join them.
-set fill_cells $filler_masters
-foreach flavour {L SL} {
-    foreach cell $filler_masters {
-        lappend fill_cells [regsub {_R$} $cell _$flavour]
-    }
-}
-
 # Decap goes in ahead of routing, since one added later can break
 # spacing to the wires beside it.
 filler_placement $fill_cells
@@ -34,6 +25,7 @@ check_supply_pins
 # ----------------------------------------------------------------------
 
 # The layers come from set_routing_layers, M2 to M7
+set_thread_count $route_threads
 detailed_route \
     -output_drc $report_dir/8_route_drc.rpt \
     -save_guide_updates \

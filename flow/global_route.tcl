@@ -25,6 +25,10 @@ proc routed_overflow {command} {
     return $overflow
 }
 
+dict for {layer adjustment} $grt_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
 set overflow [routed_overflow {
     global_route \
         -congestion_iterations 50 \

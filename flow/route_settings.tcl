@@ -39,6 +39,8 @@ set sram_tap_tries       3
 set sram_tap_tolerance   12
 set setup_margin_cts     0.0
 set hold_margin          5
+set clock_sink_reach     60.0
+set clock_sink_buffer    BUFx4_ASAP7_75t_L
 set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------
@@ -47,7 +49,27 @@ set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 
 set route_min_layer      M2
 set route_max_layer      M7
-set route_threads        $::env(THREADS)
+set route_threads        [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $::env(THREADS)}]
 set filler_masters       {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
                           DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
                           DECAPx10_ASAP7_75t_R}
+
+# Global route capacity held back per layer. M2 and M3 keep room for pin
+# access, so that wires move up and the detailed router has less to mend.
+set grt_layer_adjustment {M2 0.55 M3 0.45 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+
+# A gap takes only fill of the implant beside it, so the L and SL
+# flavours of the R fill cells join them
+set fill_cells $filler_masters
+foreach flavour {L SL} {
+    foreach cell $filler_masters {
+        lappend fill_cells [regsub {_R$} $cell _$flavour]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------
+
+set eco_setup_margin     0.0
+set eco_hold_margin      8
