@@ -13,11 +13,12 @@ FLOW_HOME   ?= /opt/orfs/flow
 
 export FLOW_HOME
 
-FLOW_ENV    := RUN_DIR=$(RUN_DIR) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS)
+FLOW_ENV    := RUN_DIR=$(RUN_DIR) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) \
+               ROUTE_THREADS=$(ROUTE_THREADS)
 OPENROAD    := openroad -no_init -no_splash -exit
 GUI_ENV     := QT_QPA_PLATFORM=offscreen
 
-.PHONY: synth floorplan pdn gpl place cts route final report ci-place check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route eco final report ci-place check-floorplan flow-clean FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------
@@ -53,6 +54,7 @@ ROUTE_COMMON     := $(COMMON_INPUTS) flow/route_settings.tcl flow/route_load.tcl
 CTS_INPUTS       := $(ROUTE_COMMON) flow/cts.tcl
 GRT_INPUTS       := $(ROUTE_COMMON) flow/global_route.tcl
 DRT_INPUTS       := $(ROUTE_COMMON) flow/detail_route.tcl
+ECO_INPUTS       := $(ROUTE_COMMON) flow/eco.tcl
 FINAL_INPUTS     := $(ROUTE_COMMON) flow/final.tcl
 REPORT_INPUTS    := $(COMMON_INPUTS) flow/report.tcl flow/picture.tcl
 
@@ -110,6 +112,7 @@ $(RUN_DIR)/5_place.odb: $(RUN_DIR)/5_place.hash
 cts:   $(RUN_DIR)/6_cts.odb
 grt:   $(RUN_DIR)/7_grt.odb
 route: $(RUN_DIR)/8_route.odb
+eco:   $(RUN_DIR)/8_eco.odb
 final: $(RUN_DIR)/9_final.gds
 
 $(RUN_DIR)/6_cts.hash: $(RUN_DIR)/5_place.odb FORCE
@@ -130,8 +133,14 @@ $(RUN_DIR)/8_route.hash: $(RUN_DIR)/7_grt.odb FORCE
 $(RUN_DIR)/8_route.odb: $(RUN_DIR)/8_route.hash
 	$(call run_stage,8_route,flow/detail_route.tcl)
 
-$(RUN_DIR)/9_final.hash: $(RUN_DIR)/8_route.odb FORCE
-	$(call input_hash,$(RUN_DIR)/8_route.hash $(FINAL_INPUTS) flow/stream_gds.py)
+$(RUN_DIR)/8_eco.hash: $(RUN_DIR)/8_route.odb FORCE
+	$(call input_hash,$(RUN_DIR)/8_route.hash $(ECO_INPUTS))
+
+$(RUN_DIR)/8_eco.odb: $(RUN_DIR)/8_eco.hash
+	$(call run_stage,8_eco,flow/eco.tcl)
+
+$(RUN_DIR)/9_final.hash: $(RUN_DIR)/8_eco.odb FORCE
+	$(call input_hash,$(RUN_DIR)/8_eco.hash $(FINAL_INPUTS) flow/stream_gds.py)
 
 $(RUN_DIR)/9_final.gds: $(RUN_DIR)/9_final.hash
 	$(call run_stage,9_final,flow/final.tcl)

@@ -19,7 +19,7 @@ FIGURES_TCL = os.path.join(ROOT, "flow", "figures.tcl")
 
 # Stage databases of the flow in order. Chains are stitched in stage 4 and
 # the clock tree is built in stage 6.
-STAGES = ["2_floorplan", "3_pdn", "4_gpl", "5_place", "6_cts", "7_grt", "8_route", "6_final", "9_final"]
+STAGES = ["2_floorplan", "3_pdn", "4_gpl", "5_place", "6_cts", "7_grt", "8_route", "8_eco", "6_final", "9_final"]
 FLOORPLAN_STAGE = "2_floorplan"
 STITCHED_FROM = 4
 TREE_FROM = 6
