@@ -292,6 +292,9 @@ foreach net [$block getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    # The timer sees extracted parasitics only once they are read back
+    write_spef $out_dir/figures.spef
+    read_spef $out_dir/figures.spef
     set parasitics extracted
 } else {
     estimate_parasitics -placement
