@@ -1,6 +1,6 @@
 # ======================================================================
 # eco.tcl
-# Timing and slew repair on the routed database
+# Threshold-voltage swaps on the routed database
 # ======================================================================
 
 source [file join [file dirname [info script]] route_load.tcl]
@@ -8,7 +8,16 @@ source [file join [file dirname [info script]] route_load.tcl]
 set ::clock_tree_built 1
 open_corners 8_route
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
+
+# The three flavours of a cell share footprint and pins, so a swap
+# changes no wire and the routed database stays as routed
+foreach corner {slow fast} {
+    set process [expr {$corner eq "slow" ? "SS" : "FF"}]
+    foreach group {AO_RVT_%s_nldm_211120 OA_RVT_%s_nldm_211120 SIMPLE_RVT_%s_nldm_211120
+                   INVBUF_RVT_%s_nldm_220122} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $process].lib.gz
+    }
+}
 
 # ----------------------------------------------------------------------
 # Extracted timing
@@ -17,99 +26,168 @@ set block [ord::get_db_block]
 # Each corner reads the SPEF itself, or the fast corner keeps estimates
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $run_dir/8_eco_routed.spef
-read_spef -corner slow $run_dir/8_eco_routed.spef
-read_spef -corner fast $run_dir/8_eco_routed.spef
+write_spef $run_dir/8_eco.spef
+read_spef -corner slow $run_dir/8_eco.spef
+read_spef -corner fast $run_dir/8_eco.spef
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
 
 # ----------------------------------------------------------------------
-# Repair
+# Swaps
 # ----------------------------------------------------------------------
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Endpoints whose hold slack is under a bound, in ps
+proc hold_misses {bound} {
+    return [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $bound]]
 }
 
-remove_fillers
-foreach {layer adjustment} $grt_layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# Cells that kept their master and place are locked, so that only new
-# and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement -max_displacement $max_displacement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+proc flavour_twin {master slower} {
+    set name [$master getName]
+    if {$slower} {
+        set map {_SL _L _L _R}
+    } else {
+        set map {_R _L _L _SL}
+    }
+    foreach {from to} $map {
+        if {[regsub "${from}\$" $name $to twin]} {
+            return [[ord::get_db] findMaster $twin]
+        }
+    }
+    return NULL
 }
 
-# Every net on a new, resized or moved cell is routed again
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    incr changed
+# Cells that a swap may touch: logic on data paths, not registers, clock
+# cells, macros or spares
+proc swappable {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch]} {
+        return 0
+    }
+    set name [$master getName]
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $name] || [string match spare_* [$inst getName]]} {
+        return 0
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set eco_rounds        12
+set eco_path_count    400
+set eco_setup_reserve 15
+set eco_hold_reserve  10
+
+set block   [ord::get_db_block]
+set swapped {}
+puts "hold endpoints before the swaps: [hold_misses 0] under 0 ps, [hold_misses $eco_hold_margin] under $eco_hold_margin ps"
+
+# Hold: the cell on each missing path with the most setup slack to spare
+# goes to the next slower flavour
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count $eco_path_count \
+        -endpoint_path_count 1 -slack_max $eco_hold_margin]
+    if {![llength $paths]} {
+        break
+    }
+    # A slack query re-times the design and the path objects go stale, so
+    # the pins of every path are read out first
+    set path_pins {}
+    foreach path $paths {
+        set pins {}
+        foreach point [lrange [get_property $path points] 1 end] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+        lappend path_pins $pins
+    }
+    set path_total [llength $paths]
+    unset paths
+
+    set changed 0
+    set used {}
+    foreach pins $path_pins {
+        set best      NULL
+        set best_room $eco_setup_reserve
+        foreach pin_name $pins {
+            set pin  [get_pins $pin_name]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {![swappable $inst]} continue
+            if {[flavour_twin [$inst getMaster] 1] eq "NULL"} continue
+            set room [get_property $pin slack_max]
+            if {$room > $best_room} {
+                set best      $inst
+                set best_room $room
+            }
+        }
+        if {$best ne "NULL"} {
+            dict set used [$best getName] $best
+        }
+    }
+
+    # Timing is brought up to date after every swap, since a batch of
+    # swaps left stale arrivals behind (a false -857 ps setup path)
+    dict for {name inst} $used {
+        set twin [flavour_twin [$inst getMaster] 1]
+        replace_cell $name [$twin getName]
+        sta::worst_slack_cmd max
+        lappend swapped [list hold $name [$twin getName]]
+        incr changed
+    }
+    puts "hold round $round: $path_total paths under $eco_hold_margin ps, $changed cells slowed, worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+    if {!$changed} {
+        break
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+
+# Slew: the driver of each pin over its limit goes to the next faster
+# flavour, where hold on it allows
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set report [utl::teeStringEnd]
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $report] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set twin [flavour_twin [$inst getMaster] 0]
+        if {$twin eq "NULL" || ![swappable $inst]} continue
+        if {[get_property $driver slack_min] < $eco_hold_margin + $eco_hold_reserve} continue
+        replace_cell [$inst getName] [$twin getName]
+        sta::worst_slack_cmd max
+        lappend swapped [list slew [$inst getName] [$twin getName]]
     }
 }
-puts "cells changed: $changed, nets routed again: [dict size $touched]"
 
-global_route -end_incremental
-
-# ----------------------------------------------------------------------
-# Fill and detailed route
-# ----------------------------------------------------------------------
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supply_pins
-
-set_thread_count $route_threads
-detailed_route \
-    -output_drc $report_dir/8_eco_drc.rpt \
-    -verbose 1
+set log [open $report_dir/8_eco_swaps.txt w]
+foreach swap $swapped {
+    puts $log [join $swap " "]
+}
+close $log
+puts "cells swapped: [llength $swapped]"
+puts "hold endpoints after the swaps: [hold_misses 0] under 0 ps, [hold_misses $eco_hold_margin] under $eco_hold_margin ps"
 
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
-set markers 0
-if {[file exists $report_dir/8_eco_drc.rpt]} {
-    set report [open $report_dir/8_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-}
-puts "detailed route violations after repair: $markers"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -violators
+check_placement -verbose
 
-check_antennas -report_file $report_dir/8_eco_antenna.rpt
+set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+if {$setup_after < $eco_setup_margin} {
+    utl::error FLW 140 "setup slack [format %.1f $setup_after] ps after the swaps, under $eco_setup_margin ps"
+}
 
 write_def $run_dir/8_eco.def
 write_checkpoint 8_eco
