@@ -11,6 +11,7 @@ import re
 import statistics
 import sys
 
+from chain_list import read_chain_list
 from check_run import CannotRun, run
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -148,32 +149,6 @@ def read_clock(path):
             clock["pins"].append({"clock": fields[0], "kind": fields[1], "south": fields[2] == "1",
                                   "arrival": float(fields[3]), "name": fields[4]})
     return clock
-
-
-CHAIN_HEADER = re.compile(
-    r"^chain (\d+) (\w+) (rise|fall) (\d+) (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\]( -?[0-9.]+){4}$")
-FLOP_NAME = re.compile(r"^\S+$")
-
-
-def read_chain_list(path):
-    if not os.path.isfile(path):
-        raise CannotRun(f"no chain list {path}")
-    chains = []
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            line = line.rstrip("\n")
-            if line.startswith("#"):
-                continue
-            match = CHAIN_HEADER.match(line)
-            if match:
-                index, clock, edge, length = match.groups()[:4]
-                chains.append({"index": int(index), "clock": clock, "edge": edge,
-                               "length": int(length), "flops": []})
-            elif FLOP_NAME.match(line) and chains and not line.startswith("chain"):
-                chains[-1]["flops"].append(line)
-            else:
-                raise CannotRun(f"{path}:{number}: unparsed line: {line}")
-    return chains
 
 
 # ----------------------------------------------------------------------

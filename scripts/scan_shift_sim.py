@@ -11,6 +11,7 @@ import re
 import sys
 import time
 
+from chain_list import read_chain_list
 from check_run import CannotRun, run
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -38,36 +39,12 @@ def plain(name):
 # Chain list
 # ----------------------------------------------------------------------
 
-HEADER = re.compile(
-    r"^chain (\d+) (\S+) (rise|fall) (\d+) (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\]"
-    r"( -?[0-9.]+){4}$")
-
-
 def read_chains(path):
-    if not os.path.isfile(path):
-        raise CannotRun(f"no chain list {path}")
-    chains = []
-    with open(path) as file:
-        for number, line in enumerate(file, 1):
-            line = line.rstrip("\n")
-            if not line.strip() or line.startswith("#"):
-                continue
-            if line.startswith("chain"):
-                match = HEADER.match(line)
-                if not match:
-                    raise CannotRun(f"{path}:{number}: unparsed chain header: {line}")
-                index, clock, edge, length, inversions, port_in, port_out = match.groups()[:7]
-                if edge != "rise":
-                    raise CannotRun(f"{path}:{number}: chain {index} shifts on {edge}, "
-                                    "only rising-edge chains are simulated")
-                chains.append({"index": int(index), "clock": clock, "length": int(length),
-                               "inversions": int(inversions), "scan_in": int(port_in),
-                               "scan_out": int(port_out), "flops": [], "line": number})
-            elif chains and " " not in line.strip():
-                chains[-1]["flops"].append(line.strip())
-            else:
-                raise CannotRun(f"{path}:{number}: unparsed line: {line}")
-
+    chains = read_chain_list(path)
+    for chain in chains:
+        if chain["edge"] != "rise":
+            raise CannotRun(f"{path}:{chain['line']}: chain {chain['index']} shifts on {chain['edge']}, "
+                            "only rising-edge chains are simulated")
     if not chains:
         raise CannotRun(f"{path}: no chain")
     seen = {}
