@@ -157,7 +157,7 @@ proc clock_pin {inst} {
 proc scan_loads {net} {
     set found {}
     set frontier [list $net]
-    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
         set next {}
         foreach net $frontier {
             foreach bterm [$net getBTerms] {
