@@ -1,6 +1,6 @@
 # ======================================================================
 # eco.tcl
-# Threshold-voltage swaps on the routed database
+# Threshold-voltage swaps chosen on the routed database
 # ======================================================================
 
 source [file join [file dirname [info script]] route_load.tcl]
@@ -81,12 +81,63 @@ proc swappable {inst} {
 
 set eco_rounds        12
 set eco_path_count    400
+set eco_setup_target  25
 set eco_setup_reserve 15
 set eco_hold_reserve  10
 
 set block   [ord::get_db_block]
 set swapped {}
 puts "hold endpoints before the swaps: [hold_misses 0] under 0 ps, [hold_misses $eco_hold_margin] under $eco_hold_margin ps"
+
+# Setup: the cell on each path under the target with the most hold slack
+# to spare goes to the next faster flavour. The target leaves room for the
+# port budgets, which sign-off reads from its own clock arrivals.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set path_pins {}
+    foreach path [find_timing_paths -path_delay max -group_path_count $eco_path_count \
+            -endpoint_path_count 1 -slack_max $eco_setup_target] {
+        set pins {}
+        foreach point [lrange [get_property $path points] 1 end] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+        lappend path_pins $pins
+    }
+    if {![llength $path_pins]} {
+        break
+    }
+
+    set used {}
+    foreach pins $path_pins {
+        set best      NULL
+        set best_room [expr {$eco_hold_margin + $eco_hold_reserve}]
+        foreach pin_name $pins {
+            set pin  [get_pins $pin_name]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {![swappable $inst] || [flavour_twin [$inst getMaster] 0] eq "NULL"} continue
+            set room [get_property $pin slack_min]
+            if {$room > $best_room} {
+                set best      $inst
+                set best_room $room
+            }
+        }
+        if {$best ne "NULL"} {
+            dict set used [$best getName] $best
+        }
+    }
+    dict for {name inst} $used {
+        set twin [flavour_twin [$inst getMaster] 0]
+        replace_cell $name [$twin getName]
+        sta::worst_slack_cmd max
+        lappend swapped [list setup $name [$twin getName]]
+    }
+    puts "setup round $round: [llength $path_pins] paths under $eco_setup_target ps, [dict size $used] cells sped up, worst [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+    if {![dict size $used]} {
+        break
+    }
+}
 
 # Hold: the cell on each missing path with the most setup slack to spare
 # goes to the next slower flavour
@@ -166,11 +217,6 @@ foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s
     }
 }
 
-set log [open $report_dir/8_eco_swaps.txt w]
-foreach swap $swapped {
-    puts $log [join $swap " "]
-}
-close $log
 puts "cells swapped: [llength $swapped]"
 puts "hold endpoints after the swaps: [hold_misses 0] under 0 ps, [hold_misses $eco_hold_margin] under $eco_hold_margin ps"
 
@@ -189,5 +235,11 @@ if {$setup_after < $eco_setup_margin} {
     utl::error FLW 140 "setup slack [format %.1f $setup_after] ps after the swaps, under $eco_setup_margin ps"
 }
 
-write_def $run_dir/8_eco.def
-write_checkpoint 8_eco
+# Extraction drops the router's patches from the database, so this session
+# writes only the list of swaps, and eco_apply.tcl makes them on the routed
+# database as it was written
+set list [open $run_dir/8_eco_swaps.txt w]
+foreach swap $swapped {
+    puts $list $swap
+}
+close $list

@@ -54,7 +54,7 @@ ROUTE_COMMON     := $(COMMON_INPUTS) flow/route_settings.tcl flow/route_load.tcl
 CTS_INPUTS       := $(ROUTE_COMMON) flow/cts.tcl
 GRT_INPUTS       := $(ROUTE_COMMON) flow/global_route.tcl
 DRT_INPUTS       := $(ROUTE_COMMON) flow/detail_route.tcl
-ECO_INPUTS       := $(ROUTE_COMMON) flow/eco.tcl
+ECO_INPUTS       := $(ROUTE_COMMON) flow/eco.tcl flow/eco_apply.tcl
 FINAL_INPUTS     := $(ROUTE_COMMON) flow/final.tcl
 REPORT_INPUTS    := $(COMMON_INPUTS) flow/report.tcl flow/picture.tcl
 
@@ -138,6 +138,7 @@ $(RUN_DIR)/8_eco.hash: $(RUN_DIR)/8_route.odb FORCE
 
 $(RUN_DIR)/8_eco.odb: $(RUN_DIR)/8_eco.hash
 	$(call run_stage,8_eco,flow/eco.tcl)
+	$(call run_stage,8_eco_apply,flow/eco_apply.tcl)
 
 $(RUN_DIR)/9_final.hash: $(RUN_DIR)/8_eco.odb FORCE
 	$(call input_hash,$(RUN_DIR)/8_eco.hash $(FINAL_INPUTS) flow/stream_gds.py)
@@ -166,12 +167,17 @@ CHECK_FLOORPLAN := python3 scripts/check_floorplan.py \
                    --pins flow/pins/south_order.txt \
                    --chains $(RUN_DIR)/scan_chains.txt
 
+# The sign-off configuration's bump points must lie on the M9 straps
+CHECK_BUMPS := python3 scripts/bump_sources.py --odb $(RUN_DIR)/3_pdn.odb \
+               --work $(BUILD)/figures/bumps --check signoff/oilbird_rsv.toml
+
 check-floorplan: $(RUN_DIR)/5_place.odb
 	$(CHECK_FLOORPLAN) --def $(RUN_DIR)/5_place.def
 
 # Global placement is not legal yet, so its keep-outs are only counted
 ci-place: $(RUN_DIR)/4_gpl.odb
 	$(CHECK_FLOORPLAN) --def $(RUN_DIR)/4_gpl.def --global
+	$(CHECK_BUMPS)
 
 flow-clean:
 	rm -rf $(RUN_DIR)/[2-9]_* $(RUN_DIR)/report.hash $(RUN_DIR)/reports $(LOG_DIR)/[2-9]_*
