@@ -44,6 +44,7 @@ ci-early: $(RUN_DIR)/4_gpl.odb
 # target fails if any did.
 signoff: $(RUN_DIR)/9_final.gds
 	@failed=""; \
+	$(CHECK_BUMPS) || failed="$$failed bump-sources"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/oilbird_rsv || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=9_final || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \

@@ -72,47 +72,47 @@ reason = "test_mode must be 0 in the functional mode, the only mode that the ben
 [power]
 workload = "test=workload"
 sources.VDD = [
-    ["M9",  29.36,  18.00],
-    ["M9",  69.36,  18.00],
-    ["M9", 109.36,  18.00],
-    ["M9", 149.36,  18.00],
-    ["M9", 189.36,  18.00],
-    ["M9", 229.36,  18.00],
-    ["M9",  29.36,  58.00],
-    ["M9",  69.36,  58.00],
-    ["M9", 109.36,  58.00],
-    ["M9", 149.36,  58.00],
-    ["M9", 189.36,  58.00],
-    ["M9", 229.36,  58.00],
-    ["M9",  29.36,  98.00],
-    ["M9",  69.36,  98.00],
-    ["M9", 109.36,  98.00],
-    ["M9", 149.36,  98.00],
-    ["M9", 189.36,  98.00],
-    ["M9", 229.36,  98.00],
+    ["M9",  31.16,  18.00],
+    ["M9",  67.16,  18.00],
+    ["M9", 109.16,  18.00],
+    ["M9", 151.16,  18.00],
+    ["M9", 187.16,  18.00],
+    ["M9", 229.16,  18.00],
+    ["M9",  31.16,  58.00],
+    ["M9",  67.16,  58.00],
+    ["M9", 109.16,  58.00],
+    ["M9", 151.16,  58.00],
+    ["M9", 187.16,  58.00],
+    ["M9", 229.16,  58.00],
+    ["M9",  31.16,  98.00],
+    ["M9",  67.16,  98.00],
+    ["M9", 109.16,  98.00],
+    ["M9", 151.16,  98.00],
+    ["M9", 187.16,  98.00],
+    ["M9", 229.16,  98.00],
 ]
 sources.VSS = [
-    ["M9",   6.16,  38.00],
-    ["M9",  46.16,  38.00],
-    ["M9",  86.16,  38.00],
-    ["M9", 126.16,  38.00],
-    ["M9", 166.16,  38.00],
-    ["M9", 206.16,  38.00],
-    ["M9", 246.16,  38.00],
-    ["M9",   6.16,  78.00],
-    ["M9",  46.16,  78.00],
-    ["M9",  86.16,  78.00],
-    ["M9", 126.16,  78.00],
-    ["M9", 166.16,  78.00],
-    ["M9", 206.16,  78.00],
-    ["M9", 246.16,  78.00],
-    ["M9",   6.16, 118.00],
-    ["M9",  46.16, 118.00],
-    ["M9",  86.16, 118.00],
-    ["M9", 126.16, 118.00],
-    ["M9", 166.16, 118.00],
-    ["M9", 206.16, 118.00],
-    ["M9", 246.16, 118.00],
+    ["M9",  10.16,  38.00],
+    ["M9",  52.16,  38.00],
+    ["M9",  88.16,  38.00],
+    ["M9", 130.16,  38.00],
+    ["M9", 172.16,  38.00],
+    ["M9", 208.16,  38.00],
+    ["M9", 250.16,  38.00],
+    ["M9",  10.16,  78.00],
+    ["M9",  52.16,  78.00],
+    ["M9",  88.16,  78.00],
+    ["M9", 130.16,  78.00],
+    ["M9", 172.16,  78.00],
+    ["M9", 208.16,  78.00],
+    ["M9", 250.16,  78.00],
+    ["M9",  10.16, 118.00],
+    ["M9",  52.16, 118.00],
+    ["M9",  88.16, 118.00],
+    ["M9", 130.16, 118.00],
+    ["M9", 172.16, 118.00],
+    ["M9", 208.16, 118.00],
+    ["M9", 250.16, 118.00],
 ]
 
 # ----------------------------------------------------------------------
