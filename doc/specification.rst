@@ -189,10 +189,13 @@ sinks clustered in groups of up to 20 within 40 um. The port registers sit
 together in the south band, so the tree's clusters there hold mostly port
 registers and the tree balances them against each other and against the
 mean of all registers, which is what the sign-off port-skew window
-measures. A separate south branch was planned
-and found unnecessary, since the port registers of the first tree already
-lay within 20 ps of each other at SS. Input registers that miss hold with
-zero external delay get delay cells ahead of them from hold repair.
+measures. A separate south branch was planned and left out, because the
+sign-off port-skew window passed without it (28.7 ps against 47 ps at SS
+in run 4). The south port registers themselves spread over 31.7 ps in
+run 4, over the 30 ps limit below, so that limit is still open. Input
+registers that miss hold with zero external delay get delay cells ahead
+of them from hold repair. A sink that lies more than 60 um from its leaf
+buffer gets a BUFx4 of its own beside it, to keep its clock-pin slew.
 
 The SRAM clock pins are taken off the tree while it is built, because the
 tree builder would put the macros on a subtree of their own far ahead of
@@ -424,22 +427,32 @@ points. The grid is built from the layers below.
 Layers       Use
 ===========  ================================================================
 M1, M2       Standard-cell rails
-M5, M6       Straps at the platform's pitch, also strapping the macros' M4
-             supply pins
-M7           Straps spaced to leave signal tracks, since M7 is the top
-             signal layer
-M8, M9       Mesh under the bumps
+M5, M6       Straps at 5.4 um pitch, crossing the staging and bitmap
+             macros' M4 supply pins
+M7           0.544 um straps at 5.4 um pitch, which leave about three
+             quarters of the top signal layer's tracks
+M8, M9       2.0 um straps at 6.0 um pitch, the densest mesh that the
+             layers' 2.0 um width limit and 1.0 um wide-metal spacing allow
+Tile lists   Own straps over each list, M5 at 1.08 um, M6 at 1.536 um and
+             M7 at 2.7 um pitch, joined to M8
 ===========  ================================================================
+
+The tile lists draw the highest current per area in the block and stand
+in the north-west corner, farthest from the VDD bumps, so they get the
+close straps.
 
 4.2 Static IR drop
 ------------------
 
 The limit is 3% of the supply on each rail (21 mV at the typical corner's
 0.70 V), analysed at the power of the sustained workload with 4 mW added
-for each 256x128 macro and 1 mW for each 64x28. The macros alone draw
-32 mW, about 46 mA. The block is one level, so the whole limit is spent
-inside it, from the bumps down to the cell pins. The core holds about 15
-bumps of each supply. The planned split of the 21 mV is listed below.
+for each 256x128 macro and 1 mW for each 64x28. The macros' own Liberty
+views add about 3.0 mW each at the workload, so the analysis takes 7.0 mW
+for each 256x128 macro and 4.0 mW for each 64x28, 74 mW in all, where the
+requirement takes 4 mW and 1 mW (32 mW). The block is one level, so the
+whole limit is spent inside it, from the bumps down to the cell pins. The
+core holds about 15 bumps of each supply. The planned split of the 21 mV
+is listed below.
 
 =================================  ==========
 Part of the path                   Budget
