@@ -23,6 +23,7 @@ Run  Commit      LANES   Stage reached  WNS (ps)  TNS    Hold  Overflow  DRC    
 3    c5b6dd5     4       function       --        --     --    --        --     --          signoff-function.rst
 4    e391b27     4       9_final        +26.6     0      -6.1  0         7      --          first-pass.rst
 5    6eb1495     4       function       --        --     --    --        --     --          first-pass.rst
+6    c05adaf     4       9_final        +25.0     0      +0.1  0         0      --          second-pass.rst
 ===  ==========  ======  =============  ========  =====  ====  ========  =====  ==========  =====================
 
 A dash means the stage that gives the figure was not reached. Runs 3 and
@@ -30,4 +31,6 @@ A dash means the stage that gives the figure was not reached. Runs 3 and
 mutants; run 5 also coverage). For run 4, WNS is the flow's own extracted
 figure, hold and DRC are the sign-off command's (hold at FF, DRC as the
 router's markers), and the area column is left empty because that run
-was not measured the same way.
+was not measured the same way. Run 6 gives the sign-off command's setup
+(at SS), hold (at FF) and routing markers, from its sign-off run at
+``1811cec``, and its area column is left empty for the same reason.
