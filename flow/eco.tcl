@@ -89,13 +89,16 @@ set block   [ord::get_db_block]
 set swapped {}
 puts "hold endpoints before the swaps: [hold_misses 0] under 0 ps, [hold_misses $eco_hold_margin] under $eco_hold_margin ps"
 
-# Setup: the cell on each path under the target with the most hold slack
-# to spare goes to the next faster flavour. The target leaves room for the
-# port budgets, which sign-off reads from its own clock arrivals.
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+# One round of swaps: on each path under the target, the cell with the
+# most slack of the other kind to spare moves one flavour. A slack query
+# re-times the design and the path objects go stale, so the pins of every
+# path are read out first. Timing is brought up to date after every swap,
+# since a batch of swaps left stale arrivals behind (a false -857 ps
+# setup path).
+proc swap_round {reason delay target slower room_slack room_floor} {
     set path_pins {}
-    foreach path [find_timing_paths -path_delay max -group_path_count $eco_path_count \
-            -endpoint_path_count 1 -slack_max $eco_setup_target] {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count $::eco_path_count \
+            -endpoint_path_count 1 -slack_max $target] {
         set pins {}
         foreach point [lrange [get_property $path points] 1 end] {
             set pin [get_property $point pin]
@@ -105,19 +108,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
         lappend path_pins $pins
     }
-    if {![llength $path_pins]} {
-        break
-    }
 
     set used {}
     foreach pins $path_pins {
         set best      NULL
-        set best_room [expr {$eco_hold_margin + $eco_hold_reserve}]
+        set best_room $room_floor
         foreach pin_name $pins {
             set pin  [get_pins $pin_name]
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {![swappable $inst] || [flavour_twin [$inst getMaster] 0] eq "NULL"} continue
-            set room [get_property $pin slack_min]
+            if {![swappable $inst] || [flavour_twin [$inst getMaster] $slower] eq "NULL"} continue
+            set room [get_property $pin $room_slack]
             if {$room > $best_room} {
                 set best      $inst
                 set best_room $room
@@ -127,74 +127,30 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             dict set used [$best getName] $best
         }
     }
+
     dict for {name inst} $used {
-        set twin [flavour_twin [$inst getMaster] 0]
+        set twin [flavour_twin [$inst getMaster] $slower]
         replace_cell $name [$twin getName]
         sta::worst_slack_cmd max
-        lappend swapped [list setup $name [$twin getName]]
+        lappend ::swapped [list $reason $name [$twin getName]]
     }
-    puts "setup round $round: [llength $path_pins] paths under $eco_setup_target ps, [dict size $used] cells sped up, worst [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
-    if {![dict size $used]} {
+    puts [format "%s round: %d paths under %s ps, %d cells swapped, worst %.1f ps" $reason \
+        [llength $path_pins] $target [dict size $used] [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
+    return [dict size $used]
+}
+
+# Setup first: the cell with the most hold slack goes to the next faster
+# flavour. The target leaves room for the port budgets, which sign-off
+# reads from its own clock arrivals.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {![swap_round setup max $eco_setup_target 0 slack_min [expr {$eco_hold_margin + $eco_hold_reserve}]]} {
         break
     }
 }
 
-# Hold: the cell on each missing path with the most setup slack to spare
-# goes to the next slower flavour
+# Hold: the cell with the most setup slack goes to the next slower flavour
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-    set paths [find_timing_paths -path_delay min -group_path_count $eco_path_count \
-        -endpoint_path_count 1 -slack_max $eco_hold_margin]
-    if {![llength $paths]} {
-        break
-    }
-    # A slack query re-times the design and the path objects go stale, so
-    # the pins of every path are read out first
-    set path_pins {}
-    foreach path $paths {
-        set pins {}
-        foreach point [lrange [get_property $path points] 1 end] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] eq "output"} {
-                lappend pins [get_full_name $pin]
-            }
-        }
-        lappend path_pins $pins
-    }
-    set path_total [llength $paths]
-    unset paths
-
-    set changed 0
-    set used {}
-    foreach pins $path_pins {
-        set best      NULL
-        set best_room $eco_setup_reserve
-        foreach pin_name $pins {
-            set pin  [get_pins $pin_name]
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {![swappable $inst]} continue
-            if {[flavour_twin [$inst getMaster] 1] eq "NULL"} continue
-            set room [get_property $pin slack_max]
-            if {$room > $best_room} {
-                set best      $inst
-                set best_room $room
-            }
-        }
-        if {$best ne "NULL"} {
-            dict set used [$best getName] $best
-        }
-    }
-
-    # Timing is brought up to date after every swap, since a batch of
-    # swaps left stale arrivals behind (a false -857 ps setup path)
-    dict for {name inst} $used {
-        set twin [flavour_twin [$inst getMaster] 1]
-        replace_cell $name [$twin getName]
-        sta::worst_slack_cmd max
-        lappend swapped [list hold $name [$twin getName]]
-        incr changed
-    }
-    puts "hold round $round: $path_total paths under $eco_hold_margin ps, $changed cells slowed, worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
-    if {!$changed} {
+    if {![swap_round hold min $eco_hold_margin 1 slack_max $eco_setup_reserve]} {
         break
     }
 }
