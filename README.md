@@ -69,10 +69,10 @@ Open, each with its row in `signoff/pending`:
 - Static IR drop: 4.19% on VDD at the tile lists against 3%. The limits'
   macro power is added to the macros' own Liberty power, so the check
   takes 4 mW for each 64x28 macro where the specification takes 1 mW
-  (section 4.2 of the specification). On run 4's layout with this grid,
-  the specification's figures gave 2.9%. This is listed as a limit that
-  misstates the requirement, and moving the tile lists nearer a VDD bump
-  row is the next step.
+  (section 4.2 of the specification). On run 4's layout, a trial grid
+  with M7 at 10.8 um gave 2.9% with the specification's figures. This is
+  listed as a limit that misstates the requirement, and moving the tile
+  lists nearer a VDD bump row is the next step.
 - ref_clk skew by the project's figure script: 60.5 ps against 47 ps. The
   buffer that mends the reset synchronizer's clock-pin slew makes its
   three sinks 52 ps late. It is to be fed from an earlier tree net.
@@ -94,10 +94,12 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's tests, `signoff run signoff/oilbird_rsv.toml
 --only lock,design,bench,coverage,mutants`, the flow through global
 placement with the floorplan, scan and bump-point checks, and `signoff run
---early` on the placed database. The sign-off command is required: only its SIGNOFF
-PASS signs the design off, and the project neither wraps nor repeats its
-checks. Where the command cannot judge an item, its pending row starts with
-`tool:` and names the project's own check that stands in.
+--early` on the placed database. The sign-off command is required: only
+its SIGNOFF PASS signs the design off, and the project neither wraps nor
+repeats its checks. Where the command cannot judge an item, its pending
+row starts with `tool:` and names the project's own check that stands in;
+where a locked limit misstates the specification, the row starts with
+`limit:`.
 
 `make signoff` rebuilds every result from a clean checkout to GDS (about
 three hours, 1 h 40 min of it in detailed routing on 12 threads), checks
