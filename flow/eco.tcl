@@ -85,7 +85,6 @@ set eco_setup_target  25
 set eco_setup_reserve 15
 set eco_hold_reserve  10
 
-set block   [ord::get_db_block]
 set swapped {}
 puts "hold endpoints before the swaps: [hold_misses 0] under 0 ps, [hold_misses $eco_hold_margin] under $eco_hold_margin ps"
 

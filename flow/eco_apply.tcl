@@ -3,7 +3,7 @@
 # Threshold-voltage swaps made on the routed database
 # ======================================================================
 
-set run_dir $::env(RUN_DIR)
+source [file join [file dirname [info script]] load.tcl]
 
 # The database alone, without the timer, whose callback needs every
 # flavour's Liberty view to compare the arcs of a swap
@@ -31,4 +31,4 @@ puts "cells swapped: $count"
 
 check_placement -verbose
 write_def $run_dir/8_eco.def
-write_db $run_dir/8_eco.odb
+write_checkpoint 8_eco

@@ -168,8 +168,8 @@ CHECK_FLOORPLAN := python3 scripts/check_floorplan.py \
                    --chains $(RUN_DIR)/scan_chains.txt
 
 # The sign-off configuration's bump points must lie on the M9 straps
-CHECK_BUMPS := python3 scripts/bump_sources.py --odb $(RUN_DIR)/3_pdn.odb \
-               --work $(BUILD)/figures/bumps --check signoff/oilbird_rsv.toml
+CHECK_BUMPS  = python3 scripts/bump_sources.py --odb $(RUN_DIR)/3_pdn.odb \
+               --work $(BUILD)/figures/bumps --check $(SIGNOFF_CONFIG)
 
 check-floorplan: $(RUN_DIR)/5_place.odb
 	$(CHECK_FLOORPLAN) --def $(RUN_DIR)/5_place.def
