@@ -88,9 +88,11 @@ Fence timestamp (R8)               A count the counter held in the window of the
                                    section 6.2, or the value held across a ref_clk reset, and
                                    monotonic within a ref_clk epoch
 Pass order (R10)                   Bitmaps and fences in pass order, fences acknowledged in order
-Fence latency                      The fence's AW within 6 cycles of the bitmap's last response
-                                   handshake, when ``axi_awready`` stayed 1 and no other AW
-                                   passed in between
+Fence latency                      The fence's AW and its W beat each within 6 cycles of the
+                                   bitmap's last response handshake. The AW is timed when
+                                   ``axi_awready`` stayed 1 and no other AW passed in between.
+                                   The W beat is timed when ``axi_awready`` and ``axi_wready``
+                                   stayed 1 and no other W beat passed in between
 Held slots                         No packet is accepted after the younger pass's PASS_END
                                    until the older pass's fence is acknowledged
 Zero-count response (R16)          A response injected on an ID with nothing outstanding is

@@ -211,12 +211,24 @@ module write_tracker (
     // ==================================================================
 
     logic       pass_event;
+    logic       pass_done;
     logic       retire_head_valid;
     logic [5:0] retire_head_id;
     logic       retire_pop;
 
-    assign pass_event = done_valid && done_id == pass_id
+    // The pass steps on the retiring response itself, a cycle ahead of
+    // done_valid, so that the fence's W beat leaves within 6 cycles of the
+    // bitmap's last response.
+    assign pass_event = retire && response_id == pass_id
                         && (pass_state == PASS_BITMAP_WAIT || pass_state == PASS_FENCE_WAIT);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pass_done <= 1'b0;
+        end else begin
+            pass_done <= pass_event;
+        end
+    end
 
     retire_queue #(
         .INDEX_BITS (6),
@@ -224,7 +236,7 @@ module write_tracker (
     ) retirements (
         .clk        (clk),
         .rst_n      (rst_n),
-        .push       (done_valid && !pass_event),
+        .push       (done_valid && !pass_done),
         .push_id    (done_id),
         .pop        (retire_pop),
         .head_valid (retire_head_valid),
