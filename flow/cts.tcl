@@ -52,6 +52,7 @@ proc inst_center {inst} {
 
 set reach [ord::microns_to_dbu $clock_sink_reach]
 set remote_master [[ord::get_db] findMaster $clock_sink_buffer]
+set remote_taps {}
 foreach driver [$block getInsts] {
     if {![string match clkbuf_* [$driver getName]]} continue
     set net [[$driver findITerm Y] getNet]
@@ -86,6 +87,8 @@ foreach driver [$block getInsts] {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $remote_net
+    set first [lindex $remote 0]
+    lappend remote_taps [list $buffer [[$first getInst] getName]/[[$first getMTerm] getName]]
     puts "remote clock sinks: [llength $remote] on [$net getName] now on [$buffer getName]"
 }
 
@@ -134,35 +137,76 @@ proc ungated_root {net} {
     }
 }
 
+# Tap buffers hang on the ungated tree net whose latency comes nearest
+# their target. Each try ranks the nets by the latency they would give,
+# then learns the buffer and wire offset from the latency it measured.
+proc tap_from_tree {buffer sink x y clock target} {
+    set buffer_input [$buffer findITerm A]
+    set tried {}
+    set best ""
+    set best_error 1e30
+    for {set try 0} {$try < $::tap_tries} {incr try} {
+        set ranked {}
+        foreach entry [dict get $::tree_nets $clock] {
+            lassign $entry net arrival net_x net_y
+            if {$net in $tried} continue
+            set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+            set guess [expr {$arrival + $::tap_offset + $::tap_wire_delay * $distance}]
+            lappend ranked [list [expr {abs($guess - $target)}] $net $arrival $distance]
+        }
+        lassign [lindex [lsort -real -index 0 $ranked] 0] guess_error net arrival distance
+        lappend tried $net
+        $buffer_input connect $net
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set latency [slow_latency [get_pins $sink] $clock]
+        set error [expr {abs($latency - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best [list $net $latency]
+        }
+        if {$error <= $::tap_tolerance} break
+        set ::tap_offset [expr {$latency - $arrival - $::tap_wire_delay * $distance}]
+    }
+    lassign $best net latency
+    $buffer_input connect $net
+    puts [format "  %-42s from %-30s latency %.1f ps, %+.1f ps from the target" \
+        $sink [$net getName] $latency [expr {$latency - $target}]]
+}
+
 report_worst_slack -max -digits 1
-set tree_nets {}
+set tap_offset $tap_buffer_delay
+set tree_nets [dict create]
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    if {![string match clkbuf* [$inst getName]]} continue
-    if {[ungated_root $net] ne "gpu_clk"} continue
-    set arrival [slow_latency [get_pins [$inst getName]/[[$driver getMTerm] getName]] gpu_clk]
+    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_remote_* [$inst getName]]} continue
+    set clock [ungated_root $net]
+    if {$clock eq ""} continue
+    set arrival [slow_latency [get_pins [$inst getName]/[[$driver getMTerm] getName]] $clock]
     if {$arrival eq ""} continue
     lassign [$driver getAvgXY] found x y
-    lappend tree_nets [list $net $arrival $x $y]
+    dict lappend tree_nets $clock [list $net $arrival $x $y]
 }
-puts "ungated gpu_clk tree nets: [llength $tree_nets]"
-
-set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] gpu_clk]
-set sum 0.0
-dict for {pin corners} $latencies {
-    set sum [expr {$sum + [dict get $corners slow]}]
+dict for {clock nets} $tree_nets {
+    puts "ungated $clock tree nets: [llength $nets]"
 }
-set register_mean [expr {$sum / [dict size $latencies] * 1e12}]
-set target [expr {$register_mean - $sram_clock_lead}]
-puts [format "gpu_clk register mean latency %.1f ps, SRAM target %.1f ps" $register_mean $target]
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the
-# tree net whose latency and distance come nearest the target. A shared
-# tap net to several macros was 160 ps slow.
+set register_mean [dict create]
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set sum 0.0
+    dict for {pin corners} $pins {
+        set sum [expr {$sum + [dict get $corners slow]}]
+    }
+    dict set register_mean $clock [expr {$sum / [dict size $pins] * 1e12}]
+}
+set target [expr {[dict get $register_mean gpu_clk] - $sram_clock_lead}]
+puts [format "gpu_clk register mean latency %.1f ps, SRAM target %.1f ps" [dict get $register_mean gpu_clk] $target]
+
+# Each SRAM gets a buffer of its own beside its clock pin. A shared tap
+# net to several macros was 160 ps slow.
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set sram_offset $sram_buffer_delay
 set index 0
 foreach tap $sram_taps {
     lassign $tap inst old_net
@@ -176,41 +220,26 @@ foreach tap $sram_taps {
     $buffer_net setSigType CLOCK
     [$buffer findITerm Y] connect $buffer_net
     $sram_pin connect $buffer_net
-    set buffer_input [$buffer findITerm A]
     incr index
 
-    # Each try ranks the candidates by the latency they would give, then
-    # learns the buffer and wire offset from the latency it measured.
-    set tried {}
-    set best ""
-    set best_error 1e30
-    for {set try 0} {$try < $sram_tap_tries} {incr try} {
-        set ranked {}
-        foreach entry $tree_nets {
-            lassign $entry net arrival x y
-            if {$net in $tried} continue
-            set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-            set guess [expr {$arrival + $sram_offset + $sram_wire_delay * $distance}]
-            lappend ranked [list [expr {abs($guess - $target)}] $net $arrival $distance]
-        }
-        lassign [lindex [lsort -real -index 0 $ranked] 0] guess_error net arrival distance
-        lappend tried $net
-        $buffer_input connect $net
-        estimate_parasitics -placement
-        sta::worst_slack_cmd max
-        set latency [slow_latency [get_pins [$inst getName]/$sram_clock_pin] gpu_clk]
-        set error [expr {abs($latency - $target)}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best [list $net $latency]
-        }
-        if {$error <= $sram_tap_tolerance} break
-        set sram_offset [expr {$latency - $arrival - $sram_wire_delay * $distance}]
+    tap_from_tree $buffer [$inst getName]/$sram_clock_pin $pin_x $pin_y gpu_clk $target
+}
+
+# ----------------------------------------------------------------------
+# Remote sink taps
+# ----------------------------------------------------------------------
+
+# A remote sink's buffer fed from its leaf net came 52 ps after the other
+# sinks of its clock, so it is fed from the tree net nearest their mean
+foreach tap $remote_taps {
+    lassign $tap buffer sink
+    set clock [ungated_root [[$buffer findITerm A] getNet]]
+    if {$clock eq "" || ![dict exists $tree_nets $clock]} {
+        utl::warn FLW 70 "remote clock buffer [$buffer getName] is not on an ungated tree, so it stays on its leaf"
+        continue
     }
-    lassign $best net latency
-    $buffer_input connect $net
-    puts [format "  %-42s from %-30s latency %.1f ps, %+.1f ps from the target" \
-        [$inst getName] [$net getName] $latency [expr {$latency - $target}]]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    tap_from_tree $buffer $sink $buffer_x $buffer_y $clock [dict get $register_mean $clock]
 }
 estimate_parasitics -placement
 

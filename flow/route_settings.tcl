@@ -33,10 +33,10 @@ set sram_clock_pin       clk
 set sram_clock_lead      60
 set sram_clock_buffer    BUFx4_ASAP7_75t_L
 set sram_buffer_offset   3.0
-set sram_buffer_delay    66
-set sram_wire_delay      0.1
-set sram_tap_tries       3
-set sram_tap_tolerance   12
+set tap_buffer_delay     66
+set tap_wire_delay       0.1
+set tap_tries            3
+set tap_tolerance        12
 set setup_margin_cts     0.0
 set hold_margin          5
 set clock_sink_reach     60.0
