@@ -16,16 +16,19 @@ LAYER = "M9"
 NETS = ("VDD", "VSS")
 BUMP_PITCH = 40.0
 
-# The bump array's phase over the block is fixed only at chip level. This
-# origin leaves each rail three rows over the core, the fewest that a
-# 40 um pitch allows, so the drop is not understated. VSS bumps sit half
-# a pitch from VDD in both directions.
-ORIGIN = (30.0, 18.0)
+# The bump array's phase over the block is set at chip level, and the
+# integration notes require this one. A VDD bump column stands over the
+# tile lists and the top VDD row lies within 3 um of the north edge, so
+# no VDD load is more than half a pitch from a VDD bump. VSS bumps sit
+# half a pitch from VDD in both directions.
+ORIGIN = (14.0, 14.0)
 OFFSET = {"VDD": (0.0, 0.0), "VSS": (20.0, 20.0)}
 
-# A bump reaches the nearest strap of its net within a quarter pitch,
-# and one with no strap that close is left out
-REACH = BUMP_PITCH / 4
+# A bump's pad lands on every strap of its net under it. The pad is half
+# the 28.3 um between neighbouring VDD and VSS bumps, and each strap takes
+# a feed point every 2 um along the chord that the pad covers.
+PAD_DIAMETER = 14.0
+POINT_STEP = 2.0
 
 DUMP_TCL = """\
 read_db {database}
@@ -97,33 +100,48 @@ def vertical(wire):
     return wire[3] - wire[1] > wire[2] - wire[0]
 
 
-def bump_points(die, wires, net):
+def bump_centres(die, net):
     dx, dy = OFFSET[net]
     first_x = ORIGIN[0] + dx - BUMP_PITCH * int((ORIGIN[0] + dx - die[0]) // BUMP_PITCH)
     first_y = ORIGIN[1] + dy - BUMP_PITCH * int((ORIGIN[1] + dy - die[1]) // BUMP_PITCH)
-    points = []
+    centres = []
     y = first_y
     while y <= die[3]:
         x = first_x
         while x <= die[2]:
-            best = None
-            for wire in wires[net]:
-                if vertical(wire):
-                    if not wire[1] <= y <= wire[3]:
-                        continue
-                    snapped = (centre(wire)[0], y)
-                else:
-                    if not wire[0] <= x <= wire[2]:
-                        continue
-                    snapped = (x, centre(wire)[1])
-                distance = abs(snapped[0] - x) + abs(snapped[1] - y)
-                if distance <= REACH and (best is None or distance < best[0]):
-                    best = (distance, snapped)
-            if best:
-                points.append((round(best[1][0], 3), round(best[1][1], 3)))
+            centres.append((x, y))
             x += BUMP_PITCH
         y += BUMP_PITCH
+    return centres
+
+
+def pad_points(wire, bump):
+    radius = PAD_DIAMETER / 2
+    if vertical(wire):
+        across, along, low, high = centre(wire)[0] - bump[0], bump[1], wire[1], wire[3]
+    else:
+        across, along, low, high = centre(wire)[1] - bump[1], bump[0], wire[0], wire[2]
+    if abs(across) >= radius:
+        return []
+    half = (radius ** 2 - across ** 2) ** 0.5
+    count = int(half // POINT_STEP)
+    points = []
+    for step in range(-count, count + 1):
+        position = along + step * POINT_STEP
+        if low <= position <= high:
+            if vertical(wire):
+                points.append((round(centre(wire)[0], 3), round(position, 3)))
+            else:
+                points.append((round(position, 3), round(centre(wire)[1], 3)))
     return points
+
+
+def bump_points(die, wires, net):
+    points = set()
+    for bump in bump_centres(die, net):
+        for wire in wires[net]:
+            points.update(pad_points(wire, bump))
+    return sorted(points)
 
 
 def off_wire(die, wires, net, point):
