@@ -46,15 +46,16 @@ report_worst_slack -min -digits 1
 # Repair on routed estimates
 # ----------------------------------------------------------------------
 
-global_route -start_incremental
+# The incremental router stopped a repair here with GRT-0229, an edge
+# usage of 65535 that is an underflow of its own count. The repair runs
+# without it, on the routed parasitics of the nets it leaves alone and
+# placement estimates of those it changes, and the repaired netlist is
+# routed again in full for its overflow, guides and parasitics.
 repair_design
 repair_timing -setup -setup_margin $setup_margin_cts
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement
-global_route -end_incremental
 
-# The incremental router prints no usage table, so the repaired netlist is
-# routed once more in full for its overflow and guides.
 set overflow [routed_overflow {
     global_route \
         -congestion_iterations 50 \
