@@ -18,6 +18,7 @@ include model/refmodel.mk
 include flow/flow.mk
 include flow/handoff.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -28,7 +29,7 @@ clean:
 
 SIGNOFF_CONFIG := signoff/oilbird_rsv.toml
 
-ci: refmodel-test ci-function ci-place ci-early
+ci: refmodel-test ci-function ci-function-b0 ci-place ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
@@ -42,10 +43,14 @@ ci-early: $(RUN_DIR)/4_gpl.odb
 
 # Every step runs even after a failure, so that each has a verdict; the
 # target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
+
 signoff: $(RUN_DIR)/9_final.gds
 	@failed=""; \
 	$(CHECK_BUMPS) || failed="$$failed bump-sources"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/oilbird_rsv || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/oilbird_rsv || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory ir-standin || failed="$$failed ir-standin"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=9_final || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
 	$(MAKE) --no-print-directory figures STAGE=9_final || failed="$$failed figures"; \

@@ -283,7 +283,9 @@ Bytes        Content
 0 to 7       Fence value
 8 to 15      Timestamp, ref_clk count at the time the record is formed
 16 to 19     Surface ID in bits 3 to 0, other bits zero
-20 to 23     Flags; bit 0 is 0 in stepping A0
+20 to 23     Flags. Bit 0 is 0 in stepping A0 and the write error flag in
+             stepping B0 (*Oilbird-RSV specification*, section 6.2). Bits
+             31 to 1 are zero
 24 to 31     Zero
 ===========  ===================================================================
 
@@ -352,15 +354,22 @@ Order of payload writes between tiles      Free, apart from the fence, which
                                            follows every write of its pass.
 =========================================  ====================================
 
+In stepping B0 a tile read needs two free staging slots, and a pass with
+the same surface ID as the pass before it issues no tile read until the
+fence of that pass has been acknowledged. The rules and their cycle
+counts are given in *Oilbird-RSV specification*, section 6.1.
+
 5.1 Completion
 --------------
 
 A pass completes when it is the older open pass, its PASS_END has been
 accepted, every list has passed its end marker, and every one of its tiles
 has retired and had its bitmap bit written. The bitmap write-out then
-starts, and the fence's AW request leaves within 6 cycles of the handshake of the bitmap's
-last B response, provided no other AW request is waiting and
-``axi_awready`` is 1. A pass with no tiles still writes its bitmap (all
+starts. The fence's AW request leaves within 6 cycles of the handshake
+of the bitmap's last B response, provided no other AW request is waiting
+and ``axi_awready`` is 1. Its W beat also leaves within those 6 cycles
+when no other W beat is waiting and both ``axi_awready`` and
+``axi_wready`` are 1. A pass with no tiles still writes its bitmap (all
 zeros) and its fence.
 
 6 Resets

@@ -20,8 +20,10 @@ tile of a pass has been acknowledged, the unit writes the pass's bitmap of
 written tiles and then its fence record.
 
 The block is flat, with one level (``oilbird_rsv``), and is built in ASAP7
-for 943 ps at the SS corner (0.63 V, 100 C). It has about 50,000 cells and
-14 SRAM macros. Ports, packets, memory formats and ordering rules are given
+for 943 ps at the SS corner (0.63 V, 100 C), with 14 SRAM macros. The
+requirements estimate about 50,000 cells. The planned size is the trial
+synthesis's count at LANES = 4, 93,731 cells flat (run 6), within the
+100,000-cell limit (section 8). Ports, packets, memory formats and ordering rules are given
 in *Oilbird-RSV interface*, and the signals between units in *Oilbird-RSV
 unit interfaces*. This document does not repeat them.
 
@@ -541,11 +543,12 @@ W head, and it leaves about 30 ps of the derated 429 ps for the select.
 =============
 
 Stepping B0 changes metal and via layers only, and both of its changes
-await the approval of the fabric team and a customer. Each change stays
-within 30 gates taken from spare and tie cells. It is an RTL patch and a
-script on the A0 routed database, is proved equivalent to the patched RTL
-and signs off at the A0 targets. The A0 design keeps the hooks listed
-below.
+await the approval of the fabric team and a customer. Change 1 is a
+stricter issue rule and change 2 a write error flag in the fence record.
+Each change stays within 30 gates taken from spare and tie cells. It is
+an RTL patch and a script on the A0 routed database, is proved equivalent
+to the patched RTL and signs off at the A0 targets. The A0 design keeps
+the hooks listed below.
 
 ===========================================  ==================  ===============
 Hook                                         Unit                Used by
@@ -555,19 +558,156 @@ Older-slot bit                               command_decoder     Change 1
 Per-slot surface ID and open state           command_decoder     Change 1
 Per-slot issue enable register               command_decoder     Change 1
 ``axi_bresp`` port register, kept            axi_write_master    Change 2
+Response slot register, kept                 write_tracker       Change 2
 Spare flops on ungated leaves                write_tracker       Change 2
 ===========================================  ==================  ===============
 
-Change 1 makes a tile read need two free staging slots instead of one, and
-clears the younger slot's issue enable while the older slot is open on the
-same surface, that is until the older pass's fence is acknowledged. It is
-needed because the crossbar's next stepping doubles its burst and the
-driver drops a barrier. Only
-the older slot holds the younger, and enables gate each core's request
-before the round-robin, so a blocked core never blocks another.
+Everything not named in this section behaves as in A0.
 
-Change 2 sets flags bit 0 of the fence record when any write of the pass
-got SLVERR or DECERR. The flag is held in a spare flop per pass slot.
+6.1 Issue rule (change 1)
+-------------------------
+
+Change 1 is needed because the crossbar's next stepping doubles its burst
+and the driver drops a barrier. A tile read needs two free staging slots
+instead of one, and still reserves one. At most 13 of the 14 slots are
+then held at a time, each from the cycle in which its tile's request
+enters the ``xb_req`` output queue until its descriptor beat has been
+read for W. If B responses are withheld until all 64 AXI IDs are held, no
+further tile can start its writes. With ``axi_wready`` at 1 and every
+requested tile returned by the crossbar, requests then stop once 13
+tiles without an AW request have been requested (14 in A0).
+
+The younger open pass is held while the older open pass has the same
+surface ID and the older pass's fence has not been acknowledged. While it
+is held, the issue enable register of its slot is 0, so the cores whose
+head is one of its tiles make no request. Enables gate each core's request
+before the round-robin, so the older pass's tiles and every end marker
+leave as in A0, and a held core never blocks another. Only the older slot
+holds the younger, so the older pass is never held (*Oilbird-RSV design
+review*, case R5). The condition is evaluated in every cycle, whatever the
+order of the younger pass's packets against the older pass's completion.
+Surface IDs are compared as the 4-bit field of SETUP_SURFACE, and the
+surface base plays no part.
+
+The release is timed from the older fence's B response. The table below
+counts rising edges of ``gpu_clk`` from edge 0, at which that response is
+taken (``axi_bvalid`` and ``axi_bready`` both 1).
+
+======  ==================================================================
+Edge    Event
+======  ==================================================================
+0       Response taken into the B port register
+1       Pass-end sequence steps on that response to the wait for the
+        clear, so the fence counts as acknowledged and the hold
+        condition is false
+2       Issue enable register of the younger slot set
+3       First tile of the younger pass enters the ``xb_req`` output
+        queue, so ``xb_req_valid`` may rise after this edge
+4       Earliest handshake of that request
+======  ==================================================================
+
+The testbench can therefore rely on two rules. For two passes sent one
+after the other with the same surface ID, no tile of the later pass is
+taken on ``xb_req`` before edge 4. From edge 2 the later pass is no
+longer held, so one of its tiles that waits at the head of its list, with
+no end marker at any list head and ``xb_req_ready`` at 1, is taken at
+edge 4. At such a pass boundary the lanes therefore stay idle for at
+least the 256-cycle bitmap read-out, plus the response and crossbar
+latencies.
+
+6.2 Write error flag (change 2)
+-------------------------------
+
+Flags bit 0 of the fence record (bit 160 of the beat) is 1 when any B
+response to a payload, descriptor or bitmap write of the pass has
+``axi_bresp[1]`` at 1, that is SLVERR or DECERR. OKAY and EXOKAY leave it
+0, and the other flag bits stay 0. A response belongs to the pass that
+holds its ID, which is the tile's pass for a tile's writes and the pass
+being completed for the bitmap and fence writes. The cases are listed
+below.
+
+===============================================  ==============================
+Case                                             Effect on the flag
+===============================================  ==============================
+Error response to a payload, descriptor or       Set for that pass
+bitmap write
+Error response to a write of the other open      None on this pass
+pass
+Error response to the fence write                None, the record has left
+                                                 and the flag is not carried
+                                                 to the next pass in the slot
+Error response on an ID with no outstanding      Undefined, must not be sent
+burst
+gpu_clk reset                                    Both flags cleared
+ref_clk reset                                    None
+===============================================  ==============================
+
+The flag is held per pass slot. It is clear while its slot is free, so
+every pass starts with it clear. A response taken at edge n is in the flag
+from edge n + 2. Counting the handshake of the pass's last bitmap
+response as edge 0, the record takes the flag at edge 4 at the earliest,
+and every other write of the pass has had its response before edge 0
+(*Oilbird-RSV interface*, section 5.1), so every response of the pass
+counts. A response on an ID with no outstanding burst is still ignored by
+the counts, but its slot is read from a table that only the ID's owner
+keeps valid, so with SLVERR or DECERR it may set either slot's flag.
+
+6.3 Changed logic
+-----------------
+
+The patch changes the logic below. Nothing else in the netlist changes,
+and no register is renamed.
+
+=========================  ================  ======  ===============================================
+Item                       Unit              Change  B0 function
+=========================  ================  ======  ===============================================
+Free-slot compare          store_scheduler   1       ``staging_free`` at least 2
+``issue_enable[1:0]``      command_decoder   1       A0 register. Set while its slot's setup is
+                                                     complete and the slot is not held
+Hold condition             command_decoder   1       Other slot older and staying open, same
+                                                     surface ID, fence not acknowledged
+``fence_done``             write_tracker     1       Pass-end sequence waiting for the clear after
+                                                     the fence response (a decode of the pass
+                                                     state)
+``response_code[1]``       axi_write_master  2       A0 port register of ``axi_bresp[1]``, now read
+``response_slot``          write_tracker     2       A0 register, slot of the ID's owner one cycle
+                                                     after the response
+``response_error_valid``   write_tracker     2       Spare flop, error response in the previous
+                                                     cycle, aligned with ``response_slot``
+``slot_error[1:0]``        write_tracker     2       Spare flops, the flag of each pass slot
+=========================  ================  ======  ===============================================
+
+The gate counts below come from the flow's synthesis script. The new
+logic of each change was run through it alone, with the A0 signals that
+it reads as inputs, and the two steppings were run whole. The reset and
+open-slot gating of the new registers is counted, and no A0 gate is
+taken as reused.
+
+==============================  ===============  ===============
+Run                             A0               B0
+==============================  ===============  ===============
+Change 1 alone                                   24 cells
+Change 2 alone                                   12 cells and 3
+                                                 flops
+Whole design, flat              93,686 cells     93,588 cells
+Write tracker flops             2,404            2,407
+==============================  ===============  ===============
+
+Both changes are within the 30-gate budget. The whole-design figures say
+nothing about the size of the changes. The same RTL gives the same
+netlist on every run, but any change to the design moves the mapper's
+result, and the compressor, whose RTL is the same in both steppings,
+came out 549 cells smaller in B0.
+
+The patch is ``eco/b0_rtl.patch``. ``make b0-tree`` copies the RTL, the
+testbench, the reference model, the test cases, the constraints and
+``design.json`` to ``b0/tree`` in the build folder and applies the patch
+there without fuzz, with the B0 testbench patch ``eco/b0_tests.patch``
+when it exists, so that A0 keeps building from ``rtl/``. The copy is
+made again whenever the content of one of its inputs changes.
+``make b0-function`` runs the function checks of
+``signoff/oilbird_rsv_b0.toml`` (lock, design, bench, coverage and
+mutants) on that copy, and CI runs the same checks as ``ci-function-b0``.
 
 7 Interface decisions
 =====================

@@ -188,7 +188,7 @@ that loses a cycle per W beat (R1) or a packer that wins bank conflicts (R3)
 misses.
 
 Review case R9 is a placement case and is covered by the floorplan check,
-not by the bench. The B0 cases of R5 and R6 come with the B0 patch. Scan
+not by the bench. The B0 cases of R5 and R6 are in section 7. Scan
 shift and the four-state check after reset are separate scripts.
 
 4 Sustained workload
@@ -285,3 +285,140 @@ update matrix. The other four are the case arms of ``rotate_coarse`` in
 ``beat_packer``, which Verilator reports with no hits although the function
 is called with every amount, so that rotation is checked only through the
 tile data.
+
+7 Stepping B0
+=============
+
+The B0 bench is the bench above with the testbench patch of stepping B0,
+which ``make b0-tree`` applies to its copy of the sources after the RTL
+patch, so the A0 bench under ``tb/`` stays as it is. The patch follows
+*Oilbird-RSV specification*, section 6, and never looks inside the
+design. It also carries the B0 functions of the reference model and their
+tests, and the patched issue rule of the message model, in which the hold
+ends with the older fence's response rather than when the older slot
+frees.
+
+7.1 Checks
+----------
+
+The checks that the patch adds or changes are listed below. Every other
+check of section 2 applies unchanged.
+
+=====================  ===================================================================
+Check                  Rule
+=====================  ===================================================================
+Fence record (R6)      Flags bit 0 is 1 exactly when a response to a payload, descriptor
+                       or bitmap write of the pass had ``axi_bresp[1]`` at 1, as the
+                       scoreboard saw it at the pins. The fence's own response counts for
+                       nothing
+Surface hold (R5)      No tile of the younger pass is requested while the older open pass
+                       has the same surface ID and its fence response has not been taken
+Release edge           Counting edges from the one at which the older fence's response is
+                       taken, the younger pass's first request comes at edge 4 or later,
+                       and exactly at edge 4 when one of its tiles waits at a list head,
+                       no list head is an end marker and ``xb_req_ready`` is 1
+Staging limit          In the run ``responses``, at least 13 tiles between request and
+                       last write (14 in A0)
+=====================  ===================================================================
+
+7.2 Runs
+--------
+
+The patch adds the two runs below to the ten of section 3, which is the
+most that sign-off allows a bench. The sustained workload is the run
+``workload`` of section 4, unchanged.
+
+=====================  =====================================================  ============
+Run                    Drives                                                 Review cases
+=====================  =====================================================  ============
+``+test=issue_rule``   20 raw tiles with ``wready`` held low, then the 33 W   R5 (B0)
+                       beats of one tile. Two passes on one surface, the
+                       older on core 0 alone and the younger on every core,
+                       so that cores 1 to 7 start with the older pass's end
+                       marker. The same with the older pass on every core
+                       and random ignored bits in SETUP_SURFACE. Both pairs
+                       again on two surfaces
+``+test=error_flag``   One-tile passes with SLVERR on the payload, DECERR on  R6 (B0)
+                       the last bitmap burst, EXOKAY on payload, descriptor
+                       and bitmap, and SLVERR on the fence, each followed by
+                       a clean pass. DECERR and then a ref_clk reset before
+                       the fence. Five passes of 30 tiles on alternating
+                       surfaces with SLVERR on a payload write of the
+                       younger pass, DECERR on a bitmap burst of the older
+                       and DECERR on a descriptor write. A gpu_clk reset
+                       with the flag set in both slots, then a clean pass
+                       in each
+=====================  =====================================================  ============
+
+Each run also checks that its cases occurred. The run ``issue_rule``
+requires exactly 13 reads with W held and 14 after one tile has left, the
+tile written by those 33 beats, a younger tile waiting at each release on
+one surface with the release timed exactly, an older tile requested while
+a younger one waited at a list head, and younger requests before the
+older fence on two surfaces. The run ``error_flag`` requires the expected
+flags of every pass it names, all ten chosen responses sent, an error
+response to each slot's pass while the other slot was open, and both
+flags set when ``gpu_rst_n`` falls (each response taken at least two
+edges before the reset's first edge).
+
+7.3 Results
+-----------
+
+The runs below were made by ``signoff run`` with the groups lock, design,
+bench, coverage and mutants on the copy that ``make b0-tree`` builds
+(LANES = 4). All twelve runs passed.
+
+================================  ======  ==========================================
+Run                               Result  Figures and notes
+================================  ======  ==========================================
+``+test=workload``                Pass    tile_cycles 64.02, tile_rate 1.0003, no
+                                          pass held on its surface
+``+test=backpressure +seed=1``    Pass
+``+test=backpressure +seed=2``    Pass
+``+test=raw_stall``               Pass    raw_tile_cycles 64.00
+``+test=gpu_reset``               Pass
+``+test=ref_reset``               Pass    Passes 2 and 3 share surface 15, so
+                                          pass 3 is held
+``+test=responses``               Pass    Random SLVERR and DECERR set the flags
+``+test=passes``                  Pass
+``+test=pass_end``                Pass
+``+test=bank_conflict``           Pass
+``+test=issue_rule``              Pass    13 reads, then 14. First held request at
+                                          edge 4 in both pairs on one surface. 18
+                                          and 17 younger requests before the older
+                                          fence on two surfaces
+``+test=error_flag``              Pass    Both flags set at the reset
+================================  ======  ==========================================
+
+The workload also passes with seeds 2 to 12. Seed 7 is the only one that
+draws one surface ID for two passes in a row, so its second pass is held
+at the boundary, and it gives tile_cycles 64.37 (tile_rate 1.006).
+
+Coverage of the patched RTL over the twelve runs is 100% of lines and of
+branches, with the exclusion of section 6. The mutants check passed with
+26 of 30 caught over all modules and 18 of 20 in control logic. No mutant
+was drawn on a signal that the specification names for the changed
+logic, so the B0 checks rest on the runs above and on their failures on
+the A0 RTL below. Of the six survivors, two are high bits of the 64-bit
+timestamp, which a short run never sets. Three sit in the read path of a
+tile list and in the rise of ``cmd_ready`` after the sweep, where the
+interface gives no exact cycle to test against. The last inverts bit 3 of
+a pass slot's end-marker count while it holds, so that a pass with no
+tile left may complete a few cycles early, before its end markers leave
+the lists, which changes no output that the interface defines.
+
+The message model was run with the patched rule and three threads. It
+found no error in 1,483,423 states (5,127,380 rules fired, 51 s), against
+1,404,239 states with the hold ending when the older slot frees. With the
+symmetric rule (fault 4) it reports a deadlock.
+
+The same bench on the A0 RTL fails as it must. In ``issue_rule`` 14 reads
+go with W held and 15 after one tile, 37 younger tiles are requested
+while the older pass on their surface is open, and neither release on one
+surface is timed. In ``error_flag`` every pass with an error response
+fences with flags 0 (12 checks), and so does the first such pass in
+``responses``. The younger pass in ``ref_reset`` is requested while the
+older is open. The other eight runs pass. With the bench's release edge
+set to 5 the patched RTL fails the earliest-edge check at edge 4, and
+with it set to 3 the exact-edge check, so both sides of that check have
+been seen to fail.

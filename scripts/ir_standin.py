@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+# ======================================================================
+# ir_standin.py
+# Static IR drop where a zero macro power stops sign-off
+# ======================================================================
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+# The sign-off command rejects a macro_mw of zero for a macro, which the
+# limits give the 64x28 lists. This check runs the command's own ir check
+# on a configuration that differs only there, by 1 uW a macro, so that it
+# takes no less power than the limits do.
+STAND_IN_MW = 0.001
+
+
+class CannotRun(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------
+# Configuration
+# ----------------------------------------------------------------------
+
+def stand_in_limits(text, macro):
+    line_pattern = re.compile(r"^macro_mw\s*=\s*\{(.*)\}\s*$", re.M)
+    line = line_pattern.search(text)
+    if not line:
+        raise CannotRun("the limits give no macro_mw line")
+    entries = dict(re.findall(r"(\w+)\s*=\s*([0-9.]+)", line.group(1)))
+    if macro not in entries:
+        raise CannotRun(f"the limits' macro_mw names no {macro}")
+    if float(entries[macro]) > 0.0:
+        raise CannotRun(f"the limits give {macro} {entries[macro]} mW, above zero, so sign-off's own ir check applies")
+    entries[macro] = f"{STAND_IN_MW}"
+    body = ", ".join(f"{name} = {value}" for name, value in entries.items())
+    return text[:line.start()] + f"macro_mw = {{ {body} }}" + text[line.end():]
+
+
+def stand_in_config(text, limits_path):
+    include_pattern = re.compile(r'^include\s*=\s*"[^"]*"\s*$', re.M)
+    if len(include_pattern.findall(text)) != 1:
+        raise CannotRun("the configuration has not exactly one include line")
+    text = include_pattern.sub(f'include = "{limits_path}"', text)
+    if not re.search(r"^name\s*=", text, re.M):
+        text = text.replace(f'include = "{limits_path}"', f'include = "{limits_path}"\nname = "oilbird_rsv"', 1)
+    return text
+
+
+# ----------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------
+
+def read_verdict(report_path):
+    if not os.path.isfile(report_path):
+        raise CannotRun(f"no report {report_path}")
+    with open(report_path) as stream:
+        report = json.load(stream)
+    check = report.get("checks", {}).get("ir")
+    if check is None:
+        raise CannotRun("the report has no ir check")
+    items = check.get("items", [])
+    if not items:
+        raise CannotRun("the ir check has no item")
+    return check["status"], items, report.get("figures", {})
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Stand-in static IR check")
+    parser.add_argument("--config", default="signoff/oilbird_rsv.toml")
+    parser.add_argument("--macro", default="fakeram7_64x28")
+    parser.add_argument("--out", default="build/signoff/ir_standin")
+    parser.add_argument("--threads", type=int, default=4)
+    arguments = parser.parse_args()
+
+    work = arguments.out + "_config"
+    os.makedirs(work, exist_ok=True)
+    try:
+        with open(arguments.config) as stream:
+            config = stream.read()
+        include = re.search(r'^include\s*=\s*"([^"]*)"', config, re.M)
+        if not include:
+            raise CannotRun(f"{arguments.config} includes no limits")
+        with open(include.group(1)) as stream:
+            limits = stand_in_limits(stream.read(), arguments.macro)
+        limits_path = os.path.join(work, "limits.toml")
+        with open(limits_path, "w") as stream:
+            stream.write(limits)
+        config_path = os.path.join(work, "oilbird_rsv.toml")
+        with open(config_path, "w") as stream:
+            stream.write(stand_in_config(config, limits_path))
+
+        command = ["signoff", "run", config_path, "--only", "ir", "-j", str(arguments.threads), "--out", arguments.out]
+        print(" ".join(command), flush=True)
+        subprocess.run(command, check=False)
+        status, items, figures = read_verdict(os.path.join(arguments.out, "report.json"))
+    except (CannotRun, OSError, ValueError) as error:
+        print(f"ir-standin: FAIL: {error}")
+        return 1
+
+    for item in items:
+        print(f"ir-standin: {item.get('status', '?'):5s} {item.get('name', '?')}  {item.get('text', '')}")
+    for name in sorted(figures):
+        if name.startswith("ir_"):
+            print(f"ir-standin: {name} {figures[name]}")
+    if status != "pass":
+        print(f"ir-standin: FAIL: the ir check's status is {status}")
+        return 1
+    print("ir-standin: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -92,9 +92,26 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's tests, `signoff run signoff/oilbird_rsv.toml
---only lock,design,bench,coverage,mutants`, the flow through global
-placement with the floorplan, scan and bump-point checks, and `signoff run
---early` on the placed database. The sign-off command is required: only
+--only lock,design,bench,coverage,mutants` and the same function checks of
+stepping B0 on its patched copy, the flow through global placement with
+the floorplan, scan and bump-point checks, and `signoff run --early` on the
+placed database.
+
+CI aims at 20 minutes and does not reach it. Its serial path is the flow to
+global placement and the early sign-off, about 22 minutes on an idle
+machine: synthesis 1:27, floorplan and grid 1:29 and global placement
+16:33 in run 7, and the early check 1:53 on run 7's placed database. The
+function checks of both steppings run beside it, one after the other,
+because placement ran 2.5 times slower with more threads than cores. In a
+timed copy of the placement stage on run 7's grid, 13 of its 17 minutes
+went to the placer's first timing-driven reweighting, whose rebuffering
+runs on one thread and removed 6,692 buffers, 5,883 of them from
+synthesis. Removing synthesis's buffers before placement cut the stage to
+6:16 there, but left 4.5 ps of placement slack instead of 36.9 ps. The
+flow, and CI with it, takes that change only after a full run to routing
+has shown its timing.
+
+The sign-off command is required: only
 its SIGNOFF PASS signs the design off, and the project neither wraps nor
 repeats its checks. Where the command cannot judge an item, its pending
 row starts with `tool:` and names the project's own check that stands in;
