@@ -13,9 +13,10 @@ set_propagated_clock [all_clocks]
 # changes no wire and the routed database stays as routed
 foreach corner {slow fast} {
     set process [expr {$corner eq "slow" ? "SS" : "FF"}]
-    foreach group {AO_RVT_%s_nldm_211120 OA_RVT_%s_nldm_211120 SIMPLE_RVT_%s_nldm_211120
-                   INVBUF_RVT_%s_nldm_220122} {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $process].lib.gz
+    foreach group {AO_RVT_%s_nldm_211120.lib.gz OA_RVT_%s_nldm_211120.lib.gz
+                   SIMPLE_RVT_%s_nldm_211120.lib.gz INVBUF_RVT_%s_nldm_220122.lib.gz
+                   SEQ_RVT_%s_nldm_220123.lib} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $process]
     }
 }
 
@@ -169,6 +170,67 @@ foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s
         replace_cell [$inst getName] [$twin getName]
         sta::worst_slack_cmd max
         lappend swapped [list slew [$inst getName] [$twin getName]]
+    }
+}
+
+# Slew that the fastest driver leaves: the loads of the net go to the
+# next slower flavour, whose input capacitance is lower, where setup on
+# them allows
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set report [utl::teeStringEnd]
+set slow_nets {}
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $report] {
+    dict set slow_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]] 1
+}
+foreach net_name [dict keys $slow_nets] {
+    foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+        set twin [flavour_twin [$inst getMaster] 1]
+        if {$twin eq "NULL" || ![swappable $inst]} continue
+        set output [lindex [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] 0]
+        if {$output eq "" || [get_property $output slack_max] < $eco_setup_target} continue
+        replace_cell [$inst getName] [$twin getName]
+        sta::worst_slack_cmd max
+        lappend swapped [list load [$inst getName] [$twin getName]]
+    }
+}
+
+# A scan input fed straight from the previous register's output has no
+# cell to slow down, so that register goes to the next slower flavour
+# where setup from it allows. Run 7 left 49 such shift paths under 0 ps
+# of hold at FF.
+set scan_inputs [get_pins -hierarchical */SI]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set launches {}
+    foreach path [find_timing_paths -path_delay min -to $scan_inputs -group_path_count $eco_path_count \
+            -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+        set outputs {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                lappend outputs [get_full_name $pin]
+            }
+        }
+        if {[llength $outputs] == 1} {
+            lappend launches [lindex $outputs 0]
+        }
+    }
+    set count 0
+    foreach pin_name [lsort -unique $launches] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+        if {![regexp {^SDF} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set twin [flavour_twin [$inst getMaster] 1]
+        if {$twin eq "NULL" || [get_property [get_pins $pin_name] slack_max] < $eco_setup_target} continue
+        replace_cell [$inst getName] [$twin getName]
+        sta::worst_slack_cmd max
+        lappend swapped [list scan [$inst getName] [$twin getName]]
+        incr count
+    }
+    puts [format "scan hold round: %d paths under %s ps, %d registers swapped, worst %.1f ps" \
+        [llength $launches] $eco_hold_margin $count [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    if {$count == 0} {
+        break
     }
 }
 
