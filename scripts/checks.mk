@@ -64,10 +64,10 @@ figures:
 		--threads $(FIGURES_THREADS)
 
 # ----------------------------------------------------------------------
-# Static IR drop at the limits' macro power
+# Power and static IR drop at the limits' macro power
 # ----------------------------------------------------------------------
 
-# Stands in for sign-off's ir check, which stops on a macro power of zero
+# Stands in for sign-off's power and ir checks, which stop on a macro power of zero
 ir-standin: $(RUN_DIR)/9_final.gds
 	python3 scripts/ir_standin.py \
 		--config  $(SIGNOFF_CONFIG) \

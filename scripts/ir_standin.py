@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ======================================================================
 # ir_standin.py
-# Static IR drop where a zero macro power stops sign-off
+# Power and IR drop where a zero macro power stops sign-off
 # ======================================================================
 
 import argparse
@@ -12,10 +12,12 @@ import subprocess
 import sys
 
 # The sign-off command rejects a macro_mw of zero for a macro, which the
-# limits give the 64x28 lists. This check runs the command's own ir check
-# on a configuration that differs only there, by 1 uW a macro, so that it
-# takes no less power than the limits do.
+# limits give the 64x28 lists, in its power and ir checks. This check runs
+# the command's own power and ir checks on a configuration that differs
+# only there, by 1 uW a macro, so that it takes no less power than the
+# limits do.
 STAND_IN_MW = 0.001
+CHECKS = ("power", "ir")
 
 
 class CannotRun(Exception):
@@ -35,7 +37,7 @@ def stand_in_limits(text, macro):
     if macro not in entries:
         raise CannotRun(f"the limits' macro_mw names no {macro}")
     if float(entries[macro]) > 0.0:
-        raise CannotRun(f"the limits give {macro} {entries[macro]} mW, above zero, so sign-off's own ir check applies")
+        raise CannotRun(f"the limits give {macro} {entries[macro]} mW, above zero, so sign-off's own power and ir checks apply")
     entries[macro] = f"{STAND_IN_MW}"
     body = ", ".join(f"{name} = {value}" for name, value in entries.items())
     return text[:line.start()] + f"macro_mw = {{ {body} }}" + text[line.end():]
@@ -55,17 +57,17 @@ def stand_in_config(text, limits_path):
 # Verdict
 # ----------------------------------------------------------------------
 
-def read_verdict(report_path):
+def read_verdict(report_path, name):
     if not os.path.isfile(report_path):
         raise CannotRun(f"no report {report_path}")
     with open(report_path) as stream:
         report = json.load(stream)
-    check = report.get("checks", {}).get("ir")
+    check = report.get("checks", {}).get(name)
     if check is None:
-        raise CannotRun("the report has no ir check")
+        raise CannotRun(f"the report has no {name} check")
     items = check.get("items", [])
     if not items:
-        raise CannotRun("the ir check has no item")
+        raise CannotRun(f"the {name} check has no item")
     return check["status"], items, report.get("figures", {})
 
 
@@ -98,21 +100,27 @@ def main():
         with open(config_path, "w") as stream:
             stream.write(stand_in_config(config, limits_path))
 
-        command = ["signoff", "run", config_path, "--only", "ir", "-j", str(arguments.threads), "--out", arguments.out]
+        command = ["signoff", "run", config_path, "--only", ",".join(CHECKS), "-j", str(arguments.threads),
+                   "--out", arguments.out]
         print(" ".join(command), flush=True)
         subprocess.run(command, check=False)
-        status, items, figures = read_verdict(os.path.join(arguments.out, "report.json"))
+        verdicts = [read_verdict(os.path.join(arguments.out, "report.json"), name) for name in CHECKS]
     except (CannotRun, OSError, ValueError) as error:
         print(f"ir-standin: FAIL: {error}")
         return 1
 
-    for item in items:
-        print(f"ir-standin: {item.get('status', '?'):5s} {item.get('name', '?')}  {item.get('text', '')}")
+    failed = 0
+    for name, (status, items, figures) in zip(CHECKS, verdicts):
+        for item in items:
+            print(f"ir-standin: {name} {item.get('status', '?'):5s} {item.get('name', '?')}  {item.get('text', '')}")
+        if status != "pass":
+            print(f"ir-standin: FAIL: the {name} check's status is {status}")
+            failed += 1
+    figures = verdicts[-1][2]
     for name in sorted(figures):
-        if name.startswith("ir_"):
+        if name.startswith(("ir_", "power")):
             print(f"ir-standin: {name} {figures[name]}")
-    if status != "pass":
-        print(f"ir-standin: FAIL: the ir check's status is {status}")
+    if failed:
         return 1
     print("ir-standin: PASS")
     return 0
