@@ -85,6 +85,7 @@ set eco_path_count    400
 set eco_setup_target  25
 set eco_setup_reserve 15
 set eco_hold_reserve  10
+set eco_clock_slew    66
 
 set swapped {}
 puts "hold endpoints before the swaps: [hold_misses 0] under 0 ps, [hold_misses $eco_hold_margin] under $eco_hold_margin ps"
@@ -232,6 +233,27 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$count == 0} {
         break
     }
+}
+
+# Clock-pin slew is judged at TT, which this stage does not load. Run 7's
+# worst pin read 71.7 ps here at SS and 62.9 ps at TT, against 60 ps, so
+# the buffer of a leaf with a sink over eco_clock_slew at SS goes to the
+# next faster flavour
+set slow_leaves {}
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    if {[get_property $pin slew_max] <= $eco_clock_slew} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set slow_leaves [get_full_name $driver] [get_property $pin slew_max]
+    }
+}
+dict for {driver slew} $slow_leaves {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
+    set twin [flavour_twin [$inst getMaster] 0]
+    if {$twin eq "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    replace_cell [$inst getName] [$twin getName]
+    sta::worst_slack_cmd max
+    lappend swapped [list clock [$inst getName] [$twin getName]]
+    puts [format "clock leaf %s to %s, sink slew %.1f ps at SS" [$inst getName] [$twin getName] $slew]
 }
 
 puts "cells swapped: [llength $swapped]"
