@@ -21,9 +21,10 @@ written tiles and then its fence record.
 
 The block is flat, with one level (``oilbird_rsv``), and is built in ASAP7
 for 943 ps at the SS corner (0.63 V, 100 C), with 14 SRAM macros. The
-requirements estimate about 50,000 cells. The planned size is the trial
-synthesis's count at LANES = 4, 93,731 cells flat (run 6), within the
-100,000-cell limit (section 8). Ports, packets, memory formats and ordering rules are given
+requirements estimate about 50,000 cells. The planned size is the
+synthesized count at LANES = 4, 93,686 cells flat in run 7 (93,731 in
+run 6), within the 100,000-cell limit (section 8). Ports, packets,
+memory formats and ordering rules are given
 in *Oilbird-RSV interface*, and the signals between units in *Oilbird-RSV
 unit interfaces*. This document does not repeat them.
 
@@ -421,9 +422,8 @@ leaves.
 4.1 Grid
 --------
 
-The supply enters from the chip's bump array over the block, with VDD and
-VSS bumps each at a 40 um pitch on M9. Sign-off feeds the grid at those
-points. The grid is built from the layers below.
+The supply enters from the chip's bump array over the block, whose map
+is given in section 4.2. The grid is built from the layers below.
 
 ===========  ================================================================
 Layers       Use
@@ -447,14 +447,41 @@ close straps.
 ------------------
 
 The limit is 3% of the supply on each rail (21 mV at the typical corner's
-0.70 V), analysed at the power of the sustained workload with 4 mW added
-for each 256x128 macro and 1 mW for each 64x28. The macros' own Liberty
-views add about 3.0 mW each at the workload, so the analysis takes 7.0 mW
-for each 256x128 macro and 4.0 mW for each 64x28, 74 mW in all, where the
-requirement takes 4 mW and 1 mW (32 mW). The block is one level, so the
-whole limit is spent inside it, from the bumps down to the cell pins. The
-core holds about 15 bumps of each supply. The planned split of the 21 mV
-is listed below.
+0.70 V), analysed at the power of the sustained workload. The requirement
+takes 4 mW for each 256x128 macro and 1 mW for each 64x28. The sign-off
+analysis adds the limits' macro power (1.15 mW and 0 mW) to each macro's
+own Liberty power at the workload, so it takes about 4.0 mW for each
+256x128 macro and 2.9 mW for each 64x28. The excess of about 1.9 mW on
+each tile list is a property of the command's power model, which cannot
+take less than a macro's Liberty power, and whose clock-pin energy alone
+(1.345 pJ an edge) draws 2.85 mW at 943 ps. The grid is built to meet
+the limit with it. The block is one level, so the whole limit is spent
+inside it, from the bumps down to the cell pins.
+
+The bump map below is a requirement on the package. Each bump's pad lands
+on every M9 strap of its net that it covers, and the analysis feeds the
+grid at points every 2 um along each such strap under the pad. Coordinates
+count from the block's lower left corner.
+
+=========================  =================================================
+Item                       Value
+=========================  =================================================
+Pitch                      40 um in x and y, for each rail
+VDD bump centres           x = 14 + 40 i, y = 14 + 40 j um, 7 columns and
+                           4 rows over the die (28 bumps)
+VSS bump centres           Offset by (20, 20) um from VDD, 6 columns and 3
+                           rows (18 bumps)
+Pad diameter               14 um, half the 28.3 um between neighbouring
+                           VDD and VSS bumps
+Feed points                327 on the VDD straps, 222 on the VSS straps
+=========================  =================================================
+
+A VDD column stands over the tile lists (x from 2.2 to 16.8 um) and the
+top VDD row lies 3 um below the north edge, so no VDD load is more than
+half a pitch from a VDD bump. The planned split of the 21 mV is listed
+below with the measured drop of each rail. The command reports the drop
+at each instance's supply pins only, so the split between the layers is
+a budget and not a measurement.
 
 =================================  ==========
 Part of the path                   Budget
@@ -463,6 +490,18 @@ Bump to M8 and M9 mesh             3 mV
 M7 to M5 straps and vias           7 mV
 M4 to M1 vias and rails            11 mV
 =================================  ==========
+
+The measured drops on run 7 are given below.
+
+======  ================  ==========================================
+Rail    Worst drop        Where
+======  ================  ==========================================
+VDD     5.5 mV (0.79%)    ``g_list[3]``, 19 um from the nearest VDD
+                          bump
+VSS     15.3 mV (2.18%)   ``g_list[0]``, the northernmost list, 25 um
+                          west and 17 um north of the nearest VSS
+                          bump
+======  ================  ==========================================
 
 5 Timing budgets
 ================

@@ -275,6 +275,14 @@ source $platform_dir/liberty_suppressions.tcl
 foreach file $liberty_files {
     read_liberty $file
 }
+
+# The repair stage swaps cells, registers among them, to RVT, which the
+# flow's own list leaves out. Without these views run 7's 859 RVT scan
+# registers had no clock pin.
+foreach group {AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz
+               INVBUF_RVT_SS_nldm_220122.lib.gz SEQ_RVT_SS_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_$group
+}
 source $platform_dir/setRC.tcl
 read_sdc $::env(FIGURES_SDC)
 

@@ -18,7 +18,7 @@ FLOW_ENV    := RUN_DIR=$(RUN_DIR) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) THREAD
 OPENROAD    := openroad -no_init -no_splash -exit
 GUI_ENV     := QT_QPA_PLATFORM=offscreen
 
-.PHONY: synth floorplan pdn gpl place cts grt route eco final report ci-place check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route eco final report picture-final ci-place check-floorplan flow-clean FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------
@@ -161,6 +161,14 @@ $(RUN_DIR)/reports/5_place.png: $(RUN_DIR)/report.hash
 	$(call run_stage,report,flow/report.tcl)
 	@$(FLOW_ENV) $(GUI_ENV) $(OPENROAD) -gui flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	@sed -n '1,12p' $(RUN_DIR)/reports/5_place_summary.txt
+
+# The final layout at 1,200 pixels for the run records, and a 64-colour
+# copy of a few hundred kB for the README
+picture-final: $(RUN_DIR)/9_final.gds
+	@$(FLOW_ENV) $(GUI_ENV) REPORT_STAGE=9_final PICTURE_WIDTH=1200 \
+		$(OPENROAD) -gui flow/picture.tcl > $(LOG_DIR)/picture_final.log 2>&1
+	convert $(RUN_DIR)/reports/9_final.png -colors 64 PNG8:$(RUN_DIR)/reports/9_final_small.png
+	@ls -l $(RUN_DIR)/reports/9_final.png $(RUN_DIR)/reports/9_final_small.png
 
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py \
                    --settings flow/settings.tcl \
