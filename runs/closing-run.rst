@@ -314,8 +314,13 @@ register mean, ref_clk skew 15.9 ps and insertion 167 / 175 / 183 ps.
 The ref_clk skew, which run 6 missed with 60.5 ps, now passes. The
 gpu_clk skew rose from run 6's 36.5 ps. The latest sinks, at 367 ps, are
 among the south port registers, and the sign-off command's own window for
-those registers passes (26.0 ps at SS against 47 ps). The cause was not
-found in this run.
+those registers passes (26.0 ps at SS against 47 ps). The middle 98% of
+the 17,751 gpu_clk flops lie within 44 ps of each other (315 to 359 ps).
+The skew comes from the tails: 598 sinks under 320 ps, the earliest the
+decoder's fence-address registers at 310.9 ps, and 134 over 360 ps, the
+latest the ingress port registers at 367.3 ps. The leaves of those two
+groups are where the next clock tree has to balance, and the figures of
+this section come from ``build/figures/9_final/clock.txt``.
 
 10 What failed or went unchecked
 ================================

@@ -21,8 +21,10 @@ The table gives each target of the specification against the latest
 measured figure and the run that made it (`runs/index.rst`). Implementation
 figures come from run 7 (`runs/closing-run.rst`), built in an empty build
 folder with the inputs of commit `dd7f18d`, whose sign-off run, which also
-made the function figures, ran at the same commit. Stepping B0 has no
-routed database yet, so the table has no B0 column.
+made the function figures, ran at the same commit. The `make figures`
+figures come from the script as of `89feb57`, which reads the RVT views
+too. Stepping B0 has no routed database yet, so the table has no B0
+column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
