@@ -104,8 +104,6 @@ Open:
   Listed in `signoff/pending` under the figures key.
 - The SRAM tap search left `g_list[5]` to `g_list[7]` 30 ps earlier than
   its target (run 7 record, section 3).
-- CI takes about 22 minutes on an idle machine against its aim of 20
-  (below).
 - Stepping B0's change on the routed database, its sign-off, the hand-off
   views of both steppings and release 1.0 are not done. The B0 hold rule
   of the Murphi model is patched only in the B0 copy, so `make model` at
@@ -130,19 +128,18 @@ stepping B0 on its patched copy, the flow through global placement with
 the floorplan, scan and bump-point checks, and `signoff run --early` on the
 placed database.
 
-CI aims at 20 minutes and does not reach it. Its serial path is the flow to
-global placement and the early sign-off, about 22 minutes on an idle
-machine: synthesis 1:27, floorplan and grid 1:29 and global placement
-16:33 in run 7, and the early check 1:53 on run 7's placed database. The
-function checks of both steppings run beside it, one after the other,
-because placement ran 2.5 times slower with more threads than cores. In a
-timed copy of the placement stage on run 7's grid, 13 of its 17 minutes
-went to the placer's first timing-driven reweighting, whose rebuffering
-runs on one thread and removed 6,692 buffers, 5,883 of them from
-synthesis. Removing synthesis's buffers before placement cut the stage to
-6:16 there, but left 4.5 ps of placement slack instead of 36.9 ps. The
-flow, and CI with it, takes that change only after a full run to routing
-has shown its timing.
+CI aims at 20 minutes. `.ci/run` took 16 min 10 s on a fresh clone of
+`89feb57` with an empty HOME, all five steps passing: synthesis, floorplan
+and grid took 2:42, global placement 12:05 and the early check 1:22,
+while the function checks of both steppings ran beside them one after
+the other, because placement ran 2.5 times slower with more threads than
+cores. An earlier landing took 32 minutes. In a timed copy of
+the placement stage on run 7's grid, 13 of its 17 minutes went to the
+placer's first timing-driven reweighting, whose rebuffering runs on one
+thread and removed 6,692 buffers, 5,883 of them from synthesis. Removing
+synthesis's buffers before placement cut the stage to 6:16 there, but left
+4.5 ps of placement slack instead of 36.9 ps, so the flow, and CI with it,
+takes that change only after a full run to routing has shown its timing.
 
 The sign-off command is required: only
 its SIGNOFF PASS signs the design off, and the project neither wraps nor
