@@ -19,6 +19,7 @@ include flow/flow.mk
 include flow/handoff.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include flow/b0.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -28,6 +28,7 @@ Run  Commit      LANES   Stage reached  WNS (ps)  TNS    Hold  Overflow  DRC    
 5    6eb1495     4       function       --        --     --    --        --     --          --          first-pass.rst
 6    c05adaf     4       9_final        +25.0     0      +0.1  0         0      --          14,623      second-pass.rst
 7    dd7f18d     4       9_final        +30.0     0      +1.5  0         0      13,537      14,662      closing-run.rst
+8    dd7f18d     4       B0 9_final     +14.0     0      +1.5  --        0      --          --          b0-trial.rst
 ===  ==========  ======  =============  ========  =====  ====  ========  =====  ==========  ==========  =====================
 
 A dash means the stage that gives the figure was not reached, or, for
@@ -43,4 +44,7 @@ database by ``make figures``. Run 6 gives the sign-off command's setup
 command's ``cell_area_um2``, from its sign-off run at ``1811cec``. Run 7
 gives the sign-off command's setup, hold, routing markers and final
 area from its sign-off run at ``dd7f18d``, and its placed area from the
-placement summary of its ``5_place``.
+placement summary of its ``5_place``. Run 8 is the B0 change made on a
+copy of run 7's final database, with the flow's own setup and hold from
+its final stage and the router's markers; its overflow and areas do not
+apply to a metal-only change.

@@ -104,10 +104,14 @@ Open:
   Listed in `signoff/pending` under the figures key.
 - The SRAM tap search left `g_list[5]` to `g_list[7]` 30 ps earlier than
   its target (run 7 record, section 3).
-- Stepping B0's change on the routed database, its sign-off, the hand-off
-  views of both steppings and release 1.0 are not done. The B0 hold rule
-  of the Murphi model is patched only in the B0 copy, so `make model` at
-  the root still checks the earlier B0 rule.
+- Stepping B0's change has been made only as a trial on a copy of run 7's
+  final database (run 8, `runs/b0-trial.rst`): 26 and 21 spare and tie
+  cells for the two changes, 103 nets rerouted and nothing else moved,
+  and frozen, equiv, structure, lvs and drc pass. Its timing, clocks,
+  electrical, power and ir sign-off, the B0 build inside `make signoff`,
+  the hand-off views of both steppings and release 1.0 are not done. The
+  B0 hold rule of the Murphi model is patched only in the B0 copy, so
+  `make model` at the root still checks the earlier B0 rule.
 
 The block is flat, so no flat-timing script across levels is needed.
 
