@@ -345,3 +345,53 @@ this section come from ``build/figures/9_final/clock.txt``.
 - CI was not run on this commit before it landed.
 - ``make rtl-lockstep`` and ``make handoff`` were not run on this
   database.
+
+11 Clock tree trials for the next run
+=====================================
+
+After the run, the clock tree stage was run again on a copy of run 7's
+``5_place`` with changed copies of its scripts, to find the cause of the
+gpu_clk skew and the leaf slew. These trials were judged at placement
+parasitics only, and none was routed. The unchanged stage reproduced run
+7's tree exactly.
+
+- The early tail is gated. The tree builder puts the 27 clock gates on a
+  separate 3-level tree and pads it against the 7-level register tree
+  with too few buffers: the decoder's 414 slot registers come at 311 to
+  331 ps against an ungated mean of 349 ps.
+- The late tail is ungated. All 134 sinks over 360 ps sit on 9 register
+  leaves, 120 of them ingress ``port_data``, whose leaf delays run from
+  30 to 51 ps.
+- The SRAM tap buffers, placed beside their SRAMs, hang on tree nets 100
+  to 160 um away, six of them on the register tree's root net. That load
+  raised the slew at the first-level buffers from 26 ps to 62 ps after
+  routing, made half the register tree late and left the SRAMs 94.5 ps
+  ahead of the registers instead of 60 ps.
+- The failing leaf holds 20 of the 266 registers of ``g_entry[8]``, which
+  are spread over 103 x 84 um among other entries' registers.
+
+The trials are listed below with skew over all gpu_clk flops, the middle
+98%, the south port registers, the worst register clock-pin slew, the
+worst SRAM tap error and the stage's own final setup, hold and hold
+buffers, all at SS.
+
+==================================  =======  =======  =====  =====  =====  =======  ======  =====
+Trial                               Skew     Mid 98%  South  Slew   Tap    Setup    Hold    Hold
+                                                                    error                   bufs
+==================================  =======  =======  =====  =====  =====  =======  ======  =====
+Run 7's stage                       95.2     74.7     25.1   64.7   31.5   -13.7    -12.6   441
+Cluster diameter 25 um              96.4     73.1     30.4   49.7   30.9   -7.7     -11.4   205
+Leaves over 45 ps split in two      75.4     68.6     49.4   47.1   10.7   -2.9     -14.1   114
+Split, repeater taps, gate delays   42.2     35.5     32.1   47.1   11.5   -12.3    -3.7    2,400
+Split, repeater taps only           55.9     42.3     30.5   47.1   13.6   -10.1    -0.4    158
+==================================  =======  =======  =====  =====  =====  =======  ======  =====
+
+Placement parasitics overstate the routed skew of run 7's own tree (95.2
+against 56.5 ps), so the columns compare trials, not sign-off figures.
+The candidate for the next run splits long leaves after the remote-sink
+pass, feeds each SRAM tap through a repeater chain from its tree net
+(six tries, the offset learned afresh for each SRAM), and delays each
+clock gate whose registers run at least 5 ps ahead of the ungated mean.
+Its hold-buffer count (2,400 against 158 without the gate delays) is not
+understood, and the next run has to be judged at global route before it
+is routed.
