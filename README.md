@@ -137,7 +137,9 @@ CI aims at 20 minutes. `.ci/run` took 16 min 10 s on a fresh clone of
 and grid took 2:42, global placement 12:05 and the early check 1:22,
 while the function checks of both steppings ran beside them one after
 the other, because placement ran 2.5 times slower with more threads than
-cores. An earlier landing took 32 minutes. In a timed copy of
+cores. A second dry run, of `40e406f` with clock tree trials running
+beside it, took 22 min 25 s and also passed. An earlier landing took 32
+minutes. In a timed copy of
 the placement stage on run 7's grid, 13 of its 17 minutes went to the
 placer's first timing-driven reweighting, whose rebuffering runs on one
 thread and removed 6,692 buffers, 5,883 of them from synthesis. Removing
