@@ -57,11 +57,14 @@ def stand_in_config(text, limits_path):
 # Verdict
 # ----------------------------------------------------------------------
 
-def read_verdict(report_path, name):
+def read_report(report_path):
     if not os.path.isfile(report_path):
         raise CannotRun(f"no report {report_path}")
     with open(report_path) as stream:
-        report = json.load(stream)
+        return json.load(stream)
+
+
+def read_verdict(report, name):
     check = report.get("checks", {}).get(name)
     if check is None:
         raise CannotRun(f"the report has no {name} check")
@@ -104,7 +107,8 @@ def main():
                    "--out", arguments.out]
         print(" ".join(command), flush=True)
         subprocess.run(command, check=False)
-        verdicts = [read_verdict(os.path.join(arguments.out, "report.json"), name) for name in CHECKS]
+        report = read_report(os.path.join(arguments.out, "report.json"))
+        verdicts = [read_verdict(report, name) for name in CHECKS]
     except (CannotRun, OSError, ValueError) as error:
         print(f"ir-standin: FAIL: {error}")
         return 1
