@@ -243,7 +243,11 @@ set slow_leaves {}
 foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
     if {[get_property $pin slew_max] <= $eco_clock_slew} continue
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        dict set slow_leaves [get_full_name $driver] [get_property $pin slew_max]
+        set name [get_full_name $driver]
+        set slew [get_property $pin slew_max]
+        if {![dict exists $slow_leaves $name] || $slew > [dict get $slow_leaves $name]} {
+            dict set slow_leaves $name $slew
+        }
     }
 }
 dict for {driver slew} $slow_leaves {
@@ -253,7 +257,7 @@ dict for {driver slew} $slow_leaves {
     replace_cell [$inst getName] [$twin getName]
     sta::worst_slack_cmd max
     lappend swapped [list clock [$inst getName] [$twin getName]]
-    puts [format "clock leaf %s to %s, sink slew %.1f ps at SS" [$inst getName] [$twin getName] $slew]
+    puts [format "clock leaf %s to %s, worst sink slew %.1f ps at SS" [$inst getName] [$twin getName] $slew]
 }
 
 puts "cells swapped: [llength $swapped]"

@@ -31,17 +31,43 @@ set cts_cluster_size     20
 set cts_cluster_diameter 40
 set sram_clock_pin       clk
 set sram_clock_lead      60
-set sram_clock_buffer    BUFx4_ASAP7_75t_L
+set sram_clock_buffer    BUFx8_ASAP7_75t_L
 set sram_buffer_offset   3.0
 set tap_buffer_delay     66
-set tap_wire_delay       0.1
-set tap_tries            3
+set tap_wire_delay       0.5
+set tap_tries            6
 set tap_tolerance        12
 set setup_margin_cts     0.0
 set hold_margin          5
 set clock_sink_reach     60.0
 set clock_sink_buffer    BUFx4_ASAP7_75t_L
 set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# SRAM taps: each tap buffer is fed by a repeater chain from the nearest
+# pin of its tree net, one repeater every tap_segment um, so that the
+# tree net itself carries no long wire (run 7's taps hung 100 to 160 um of
+# wire on the first tree level). A net further than tap_reach um costs
+# tap_reach_penalty ps a um in the ranking.
+set sram_tap_at_net        1
+set tap_segment            60.0
+set tap_first_repeater     BUFx4_ASAP7_75t_L
+set tap_repeater           BUFx16f_ASAP7_75t_L
+set tap_reach              40.0
+set tap_reach_penalty      1.0
+
+# Long leaves: a register leaf of at least leaf_split_sinks sinks whose
+# worst sink slew at placement estimates exceeds leaf_slew_limit ps at SS
+# is split in two (run 7's routed clock-pin slew miss sat on such a leaf)
+set leaf_slew_limit        45.0
+set leaf_split_sinks       8
+
+# Gated branches: a delay buffer between a clock gate and its tree net
+# when the gate's registers run ahead of the ungated mean. Off: at
+# placement it cut the skew from 55.9 to 42.2 ps, but hold repair then
+# took 2,400 buffers instead of 158 and stopped at -3.7 ps.
+set gate_balance           0
+set gate_balance_bias      0.0
+set gate_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------
 # Routing
