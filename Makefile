@@ -8,7 +8,7 @@ BUILD         := build
 THREADS       ?= 8
 ROUTE_THREADS ?= 12
 
-.PHONY: all ci ci-function ci-early signoff clean
+.PHONY: all ci ci-function ci-early signoff clean script-tests
 
 all: bench place
 
@@ -30,13 +30,19 @@ clean:
 
 SIGNOFF_CONFIG := signoff/oilbird_rsv.toml
 
-ci: refmodel-test ci-function ci-function-b0 ci-place ci-early
+ci: refmodel-test script-tests ci-function ci-function-b0 ci-place ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 
 ci-early: $(RUN_DIR)/4_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/4_gpl.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
+
+# The B0 scripts' own checks, each on a bad input that it must refuse
+script-tests:
+	@! python3 scripts/spare_count.py tests/cases/spare_count_over_limit.tsv \
+		|| { echo "spare_count.py passed a change over its limit"; exit 1; }
+	python3 tests/b0_splice_unwired.py
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -55,5 +61,6 @@ signoff: $(RUN_DIR)/9_final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=9_final || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
 	$(MAKE) --no-print-directory figures STAGE=9_final || failed="$$failed figures"; \
+	$(MAKE) --no-print-directory b0-signoff || failed="$$failed b0"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: all steps passed"

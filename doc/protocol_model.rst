@@ -45,9 +45,11 @@ slot_free                   Tracker, decoder       Slot open and ended
 
 The scheduler may pick any ready core of the pass it serves, so the model
 covers every round-robin position. The B0 issue rule is the constant
-``STEPPING_B0``: a tile read then needs two free staging slots, and the
+``STEPPING_B0``. A tile read then needs two free staging slots, and the
 younger slot issues nothing while the older slot is open on the same
-surface.
+surface and its fence has not been acknowledged. The release at the
+fence's response comes with the B0 patch, so the B0 runs take the message
+model of the patched tree.
 
 2 Pipeline model
 ================
@@ -133,16 +135,19 @@ Every pass is fenced                  Liveness     Messages
 5 Results
 =========
 
-The runs below used four threads on a shared machine, so the times are a
-guide only. The verifiers were compiled with ``cc -O2 -mcx16``. No run
-found an error.
+The results below are from one run of ``make model`` with
+``MODEL_THREADS=3``, in which the B0 model was taken from the patched tree
+and so checked the rule that releases the younger pass at the older
+fence's response. The verifiers were compiled with ``cc -O2 -mcx16`` and
+ran on a shared machine, so the times are a guide only. No run found an
+error.
 
 ===================  ==========  ===========  ==========
 Run                  States      Rules fired  Time
 ===================  ==========  ===========  ==========
-Messages, A0         2,705,467   9,953,712    77 s
-Messages, B0         1,404,239   4,858,484    43 s
-Pipeline             2,024,652   15,115,140   124 s
+Messages, A0         2,705,467   9,953,712    70 s
+Messages, B0         1,483,423   5,127,380    37 s
+Pipeline             2,024,652   15,115,140   126 s
 ===================  ==========  ===========  ==========
 
 The pipeline model first ran at three passes and three tiles. It was
@@ -158,7 +163,10 @@ only stutter is reported as a deadlock.
 Each property was seen to fail once. A constant ``FAULT`` in each model
 breaks one rule when it is set, and ``make model-faults`` runs every value
 and fails if any run passes. The committed models set ``FAULT`` to 0. The
-runs are listed below with the first report that rumur gave.
+B0 run takes the patched message model, as ``make model`` does, and its
+liveness failure was seen in a separate run of the same model with
+deadlock detection off. The runs are listed below with the first report
+that rumur gave.
 
 =====  ========  ========================================  ======================================
 Model  FAULT     Broken rule                               Report
@@ -230,6 +238,12 @@ liveness property. Neither model has more than two IDs, so the 64-to-1
 selects and the timing of the count update are left to the RTL and to
 static timing.
 
+No property of the message model states the B0 hold itself. The B0 run
+shows that the rule cannot deadlock and keeps every other property, but
+the same model without the hold, or with one free staging slot needed,
+also finds no error. The hold and its release are left to the B0
+testbench case of section 9.
+
 9 Testbench cases
 =================
 
@@ -263,4 +277,6 @@ starts with the older pass's end marker             older fence's response
 
 ``make model`` builds and runs the three checks above, and ``make
 model-faults`` runs every fault. Both run outside CI and write to
-``build/model``. A run fails on any error that rumur reports.
+``build/model``, and both first lay out the patched tree in
+``build/b0/tree`` (``make b0-tree``). A run fails on any error that rumur
+reports.

@@ -126,7 +126,9 @@ $(B0_RUN_DIR)/9_final.gds: $(B0_RUN_DIR)/9_final.hash
 	@$(PYTHON_EXE) flow/stream_gds.py $(B0_RUN_DIR)/9_final.def $(B0_RUN_DIR)/9_final.gds \
 		> $(B0_LOG_DIR)/9_gds.log 2>&1 || { tail -n 20 $(B0_LOG_DIR)/9_gds.log; exit 1; }
 	@python3 flow/b0_compare.py wires --before $(A0_RUN_DIR)/9_final.def --after $(B0_RUN_DIR)/9_final.def \
-		--changes $(B0_RUN_DIR)/8_eco_touched.txt | tee $(B0_LOG_DIR)/9_wires.log | head -n 20
+		--changes $(B0_RUN_DIR)/8_eco_touched.txt > $(B0_LOG_DIR)/9_wires.log 2>&1 \
+		|| { tail -n 20 $(B0_LOG_DIR)/9_wires.log; exit 1; }
+	@head -n 20 $(B0_LOG_DIR)/9_wires.log
 
 # ----------------------------------------------------------------------
 # Spare cells
@@ -144,5 +146,25 @@ b0-spare-list: $(B0_RUN_DIR)/9_final.gds
 # Sign-off
 # ----------------------------------------------------------------------
 
+# Every step runs even after a failure, as in A0's sign-off. B0 keeps
+# A0's grid and scan chains, so the bump check reads A0's grid and the
+# shift check A0's chain list.
+B0_CHECK_DIR := $(BUILD)/checks_b0
+
 b0-signoff: $(B0_RUN_DIR)/9_final.gds
-	signoff run $(B0_CONFIG) -D tree=$(B0_TREE) -j $(THREADS) --out $(BUILD)/signoff/oilbird_rsv_b0
+	@failed=""; \
+	python3 scripts/bump_sources.py --odb $(RUN_DIR)/3_pdn.odb --work $(BUILD)/figures/bumps_b0 \
+		--check $(B0_CONFIG) || failed="$$failed bump-sources"; \
+	signoff run $(B0_CONFIG) -D tree=$(B0_TREE) -j $(THREADS) $(SIGNOFF_ARGS) \
+		--out $(BUILD)/signoff/oilbird_rsv_b0 || failed="$$failed signoff"; \
+	python3 scripts/ir_standin.py --config $(B0_CONFIG) -D tree=$(B0_TREE) \
+		--out $(BUILD)/signoff/ir_standin_b0 --threads $(THREADS) || failed="$$failed ir-standin"; \
+	python3 scripts/scan_shift_sim.py --odb $(B0_RUN_DIR)/9_final.odb --chains $(RUN_DIR)/scan_chains.txt \
+		--models $(MACRO_MODELS) --out $(B0_CHECK_DIR)/scan_shift --threads $(THREADS) || failed="$$failed scan-shift"; \
+	python3 scripts/xprop_check.py --netlist $(B0_NETLIST) --models $(MACRO_MODELS) \
+		--out $(B0_CHECK_DIR)/xprop || failed="$$failed xprop"; \
+	python3 scripts/design_figures.py --run-dir $(B0_RUN_DIR) --stage 9_final --chains $(RUN_DIR)/scan_chains.txt \
+		--work $(BUILD)/figures_b0 --threads $(FIGURES_THREADS) || failed="$$failed figures"; \
+	python3 scripts/spare_count.py $(B0_RUN_DIR)/9_final.odb || failed="$$failed spare-count"; \
+	if [ -n "$$failed" ]; then echo "b0-signoff: failed:$$failed"; exit 1; fi; \
+	echo "b0-signoff: all steps passed"

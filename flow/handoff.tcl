@@ -117,7 +117,8 @@ proc compare_names {what expected found} {
 # ----------------------------------------------------------------------
 
 if {$view eq "abstract"} {
-    read_db $run_dir/9_final.odb
+    require_file $base.odb
+    read_db $base.odb
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
     set top_level [[$tech findLayer $route_max_layer] getRoutingLevel]
@@ -235,6 +236,12 @@ if {$view eq "check_abstract"} {
         if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
         dict incr covered [$layer getName] [expr {[$box getDX] * [$box getDY]}]
     }
+
+    # Above M7 only the supply straps obstruct, a VDD and a VSS strap in
+    # every pitch of the M8 mesh
+    lassign $m8_straps - strap_width - strap_pitch
+    set strap_share [expr {2 * $strap_width / $strap_pitch}]
+
     foreach layer [$tech getLayers] {
         if {[$layer getType] ne "ROUTING"} continue
         set name  [$layer getName]
@@ -243,7 +250,7 @@ if {$view eq "check_abstract"} {
         if {$level <= $top_level && $share < 0.9} {
             lappend faults "$name is obstructed over [format %.0f [expr {100 * $share}]]% of the block"
         }
-        if {$level > $top_level && $share > 0.5} {
+        if {$level > $top_level && $share > $strap_share} {
             lappend faults "$name, above $route_max_layer, is obstructed over [format %.0f [expr {100 * $share}]]% of the block"
         }
         if {[dict exists $covered $name]} {
@@ -264,11 +271,13 @@ if {$view eq "check_abstract"} {
 # model takes the slow clock-to-output. The constraints come without
 # set_driving_cell, which the model would count into every arc.
 if {$view eq "timing"} {
-    read_db $run_dir/9_final.odb
+    require_file $base.odb
+    read_db $base.odb
     foreach file $corner_libraries {
         read_liberty $file
     }
-    read_spef $run_dir/9_final.spef
+    require_file $base.spef
+    read_spef $base.spef
 
     set ::clock_tree_built 1
     read_constraints
@@ -323,7 +332,8 @@ if {$view eq "check_timing"} {
 # ----------------------------------------------------------------------
 
 if {$view eq "netlist"} {
-    read_db $run_dir/9_final.odb
+    require_file $base.odb
+    read_db $base.odb
     set block [ord::get_db_block]
     set physical [physical_masters $block]
     utl::info FLW 208 "left out of the netlist: [join $physical {, }]"

@@ -27,9 +27,21 @@ $(MODEL_DIR)/messages_a0.m: $(MURPHI_DIR)/messages.m
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(MODEL_DIR)/messages_b0.m: $(MURPHI_DIR)/messages.m
+# The B0 model is taken from the patched tree. eco/eco.mk is read after
+# this file, so prerequisites get a second expansion once every file is
+# read. That applies to every later rule, and none has a $ in its
+# prerequisites.
+.SECONDEXPANSION:
+
+MESSAGES_B0 = $(B0_TREE)/$(MURPHI_DIR)/messages.m
+
+# Renewed only on a change of text, so a new tree with the same model
+# is not checked again
+$(MODEL_DIR)/messages_b0.m: $$(B0_DIR)/tree.done
 	@mkdir -p $(@D)
-	sed 's/^\(  STEPPING_B0 :\) false;/\1 true;/' $< > $@
+	sed 's/^\(  STEPPING_B0 :\) false;/\1 true;/' $(MESSAGES_B0) > $@.new
+	@grep -q '^  STEPPING_B0 : true;' $@.new || { echo "$@: STEPPING_B0 was not switched on"; rm $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(MODEL_DIR)/tracker_pipeline.m: $(MURPHI_DIR)/tracker_pipeline.m
 	@mkdir -p $(@D)
@@ -52,7 +64,7 @@ $(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
 	$(MODEL_CC) -o $@ $< -lpthread
 
 $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.verifier
-	( time ./$< ) > $@ 2>&1 || { tail -40 $@; exit 1; }
+	( time $< ) > $@ 2>&1 || { tail -40 $@; exit 1; }
 	@grep -A2 '^State Space Explored' $@ | tail -1
 
 # ----------------------------------------------------------------------
@@ -60,7 +72,7 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.verifier
 # ----------------------------------------------------------------------
 
 # Every run must fail, and its first report is printed
-model-faults:
+model-faults: $$(B0_DIR)/tree.done
 	@mkdir -p $(MODEL_DIR)/faults
 	@set -e; cd $(MODEL_DIR)/faults; \
 	run() { \
@@ -76,7 +88,7 @@ model-faults:
 	    run messages_fault$$fault $(CURDIR)/$(MURPHI_DIR)/messages.m $$fault false stuck; \
 	done; \
 	for fault in $(MESSAGE_FAULTS_B0); do \
-	    run messages_b0_fault$$fault $(CURDIR)/$(MURPHI_DIR)/messages.m $$fault true stuck; \
+	    run messages_b0_fault$$fault $(abspath $(MESSAGES_B0)) $$fault true stuck; \
 	done; \
 	for fault in $(PIPELINE_FAULTS); do \
 	    run tracker_pipeline_fault$$fault $(CURDIR)/$(MURPHI_DIR)/tracker_pipeline.m $$fault false stuttering; \

@@ -43,13 +43,13 @@ def stand_in_limits(text, macro):
     return text[:line.start()] + f"macro_mw = {{ {body} }}" + text[line.end():]
 
 
-def stand_in_config(text, limits_path):
+def stand_in_config(text, limits_path, name):
     include_pattern = re.compile(r'^include\s*=\s*"[^"]*"\s*$', re.M)
     if len(include_pattern.findall(text)) != 1:
         raise CannotRun("the configuration has not exactly one include line")
     text = include_pattern.sub(f'include = "{limits_path}"', text)
     if not re.search(r"^name\s*=", text, re.M):
-        text = text.replace(f'include = "{limits_path}"', f'include = "{limits_path}"\nname = "oilbird_rsv"', 1)
+        text = text.replace(f'include = "{limits_path}"', f'include = "{limits_path}"\nname = "{name}"', 1)
     return text
 
 
@@ -84,7 +84,10 @@ def main():
     parser.add_argument("--macro", default="fakeram7_64x28")
     parser.add_argument("--out", default="build/signoff/ir_standin")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--define", "-D", action="append", default=[], metavar="VAR=VALUE",
+                        help="passed to signoff run as -D")
     arguments = parser.parse_args()
+    name = os.path.splitext(os.path.basename(arguments.config))[0]
 
     work = arguments.out + "_config"
     os.makedirs(work, exist_ok=True)
@@ -99,12 +102,14 @@ def main():
         limits_path = os.path.join(work, "limits.toml")
         with open(limits_path, "w") as stream:
             stream.write(limits)
-        config_path = os.path.join(work, "oilbird_rsv.toml")
+        config_path = os.path.join(work, f"{name}.toml")
         with open(config_path, "w") as stream:
-            stream.write(stand_in_config(config, limits_path))
+            stream.write(stand_in_config(config, limits_path, name))
 
         command = ["signoff", "run", config_path, "--only", ",".join(CHECKS), "-j", str(arguments.threads),
                    "--out", arguments.out]
+        for define in arguments.define:
+            command += ["-D", define]
         print(" ".join(command), flush=True)
         subprocess.run(command, check=False)
         report = read_report(os.path.join(arguments.out, "report.json"))
