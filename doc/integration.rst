@@ -524,21 +524,18 @@ stay 0.
 11 Hand-off views
 =================
 
-11.1 Stepping A0
-----------------
-
-``make handoff`` builds the views below from the final database into
-``build/oilbird_rsv/handoff/`` and reads each one back in a fresh session.
-It fails on a file that is missing, empty or unreadable, or whose pins
-differ from the abstract's. The database and the chain list stay in the
-run folder ``build/oilbird_rsv/``. The ``build/`` folder lies outside the
-checkout, and none of these files is committed.
+``make handoff`` builds the views below for each stepping from a copy of
+its final database in the stepping's hand-off folder,
+``build/oilbird_rsv/handoff/`` for A0 and ``build/oilbird_rsv_b0/handoff/``
+for B0, and reads each one back in a fresh session. It fails on a file
+that is missing, empty or unreadable, or whose pins differ from the
+abstract's. The ``build/`` folder lies outside the checkout, and none of
+these files is committed.
 
 ================================  ===========================================  ==================
 File                              Content                                      Corner
 ================================  ===========================================  ==================
-``9_final.odb``                   Final database (run folder)                  All
-``scan_chains.txt``               Chain list (run folder)                      All
+``oilbird_rsv.odb``               Final database                               All
 ``oilbird_rsv.gds``               Layout, a copy of the final GDS              All
 ``oilbird_rsv.lef``               Abstract with pins and obstructions          All
 ``oilbird_rsv_ss.lib``            Timing model, functional mode                SS, 0.63 V, 100 C
@@ -549,20 +546,18 @@ File                              Content                                      C
 ``oilbird_rsv_scan_shift.sdc``    Scan shift constraints                       SS and FF
 ================================  ===========================================  ==================
 
-The transcribed pin order (section 5.2) is handed over from the
-repository as committed. The timing models carry no derate and hold
-``scan_en`` and ``test_mode`` low, so scan shift is timed on the netlist
-and parasitics with its own constraints. VDD and VSS appear in the models
-as inputs without arcs. The GDS holds the SRAM macros as empty cells,
-because the kit gives them as abstracts only. Both constraint files source
-``/opt/signoff/sdc.tcl``, installed with the sign-off command, whose
-procedures give the mean clock arrival that the port budgets count from.
+The chain list (``scan_chains.txt``) stays in A0's run folder
+``build/oilbird_rsv/`` and serves both steppings, since B0 keeps every
+chain. The transcribed pin order (section 5.2) is handed over from the
+repository as committed, and B0's list of spare cells used and left is
+the committed file ``runs/b0-spare-cells.txt``, written from B0's
+database by ``make b0-spare-list``.
 
-11.2 Stepping B0
-----------------
-
-B0 is handed over with the same views, made from B0's routed database
-after its ECO script, together with its database and the list of spare
-cells used and left. B0's physical ECO has not been built, so none of
-these views exists yet and no make target builds them. B0's RTL patch
-and its function checks exist (*Oilbird-RSV specification*, section 6.3).
+Each timing model is written in a session that loads its corner alone.
+The timing models carry no derate and hold ``scan_en`` and ``test_mode``
+low, so scan shift is timed on the netlist and parasitics with its own
+constraints. VDD and VSS appear in the models as inputs without arcs. The
+GDS holds the SRAM macros as empty cells, because the kit gives them as
+abstracts only. Both constraint files source ``/opt/signoff/sdc.tcl``,
+installed with the sign-off command, whose procedures give the mean clock
+arrival that the port budgets count from.

@@ -838,17 +838,19 @@ are committed with the generator.
 10 Hand-off views
 =================
 
-``make handoff`` builds the views that chip integration receives from the
-final database and writes them into ``build/oilbird_rsv/handoff``. Each view
-is read back in a fresh session by the same target, which fails on a file
-that is missing, empty or unreadable, or whose pins differ from the
-abstract's.
+``make handoff`` builds the views that chip integration receives for each
+stepping. A0's views are written into ``build/oilbird_rsv/handoff`` and
+B0's into ``build/oilbird_rsv_b0/handoff``, each from a copy of its
+stepping's final database in the same folder. Each view is read back in a
+fresh session by the same target, which fails on a file that is missing,
+empty or unreadable, or whose pins differ from the abstract's.
 
-The hand-off files are listed below.
+The hand-off files of each stepping are listed below.
 
 ==============================  ===========================================  ==================
 File                            Content                                      Corner
 ==============================  ===========================================  ==================
+``oilbird_rsv.odb``             Final database                               All
 ``oilbird_rsv.gds``             Layout, a copy of the final GDS              All
 ``oilbird_rsv.lef``             Abstract with pins and obstructions          All
 ``oilbird_rsv_ss.lib``          Timing model, functional mode                SS, 0.63 V, 100 C
@@ -862,6 +864,9 @@ File                            Content                                      Cor
 The abstract obstructs the whole block on M1 to M7. Above M7 the block
 holds only its supply grid. The M9 straps are the VDD and VSS pins, and the
 M8 straps are obstructions as drawn, so the top can route between them.
+The abstract's check allows M8 an obstructed share of twice the strap
+width over the strap pitch (66.7%), since each pitch holds a VDD and a VSS
+strap.
 
 Each timing model is written in a session that loads its corner alone,
 because with both corners loaded the fast model takes the slow
