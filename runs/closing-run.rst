@@ -74,7 +74,7 @@ Stage          Time      WNS (ps)  Hold      Notes
 4_gpl          16:33     --        --        spares, 16 chains of 1,109 to
                                              1,110 flops and one of 130
 5_place        1:35      +36.9     --        TNS 0, ideal clocks, 13,537 um2
-6_cts          30:12     -13.7     -12.6     441 hold buffers, 14 SRAM taps
+6_cts          30:12     -13.7     -12.6     8,217 hold buffers [1]_, 14 SRAM taps
 7_grt          6:37      -0.7      +1.5      overflow 0, 436 hold buffers
                                              (second try)
 8_route        1:41:37   --        --        0 markers, 40.0 GB peak,
@@ -82,6 +82,11 @@ Stage          Time      WNS (ps)  Hold      Notes
 8_eco          4:45      +30.0     +1.5      1,026 swaps (second pass)
 9_final        2:30      +20.5     +2.1      extracted, both corners
 =============  ========  ========  ========  ===================================
+
+.. [1] Counted in this run's ``6_cts`` database. The repair's own log line
+   gave 441, because the installed OpenROAD restarts that count each time
+   the hold repair undoes an insertion. The count of ``7_grt`` (436) is
+   right: the database holds 8,653 hold buffers from then on.
 
 The placed area comes from the flow's placement summary, written by
 ``flow/report.tcl`` on a copy of this run's ``5_place`` after the run had
@@ -379,11 +384,11 @@ buffers, all at SS.
 Trial                               Skew     Mid 98%  South  Slew   Tap    Setup    Hold    Hold
                                                                     error                   bufs
 ==================================  =======  =======  =====  =====  =====  =======  ======  =====
-Run 7's stage                       95.2     74.7     25.1   64.7   31.5   -13.7    -12.6   441
-Cluster diameter 25 um              96.4     73.1     30.4   49.7   30.9   -7.7     -11.4   205
-Leaves over 45 ps split in two      75.4     68.6     49.4   47.1   10.7   -2.9     -14.1   114
-Split, repeater taps, gate delays   42.2     35.5     32.1   47.1   11.5   -12.3    -3.7    2,400
-Split, repeater taps only           55.9     42.3     30.5   47.1   13.6   -10.1    -0.4    158
+Run 7's stage                       95.2     74.7     25.1   64.7   31.5   -13.7    -12.6   8,217
+Cluster diameter 25 um              96.4     73.1     30.4   49.7   30.9   -7.7     -11.4   8,383
+Leaves over 45 ps split in two      75.4     68.6     49.4   47.1   10.7   -2.9     -14.1   7,985
+Split, repeater taps, gate delays   42.2     35.5     32.1   47.1   11.5   -12.3    -3.7    7,040
+Split, repeater taps only           55.9     42.3     30.5   47.1   13.6   -10.1    -0.4    7,527
 ==================================  =======  =======  =====  =====  =====  =======  ======  =====
 
 Placement parasitics overstate the routed skew of run 7's own tree (95.2
@@ -392,6 +397,10 @@ The candidate for the next run splits long leaves after the remote-sink
 pass, feeds each SRAM tap through a repeater chain from its tree net
 (six tries, the offset learned afresh for each SRAM), and delays each
 clock gate whose registers run at least 5 ps ahead of the ungated mean.
-Its hold-buffer count (2,400 against 158 without the gate delays) is not
-understood, and the next run has to be judged at global route before it
-is routed.
+The hold-buffer column counts the hold buffers in each trial's database.
+The repair's log line, which this record first quoted (441, 205, 114,
+2,400 and 158), counts only from the repair's last undo of an insertion,
+and the same restart made the repair of the last trial stop early at
+-0.7 ps. The gate delays therefore took 487 fewer hold buffers, not more.
+Run 9 (``release-run.rst``) took the split and the repeater taps without
+the gate delays, on the log's wrong count.
