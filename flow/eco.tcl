@@ -9,6 +9,19 @@ set ::clock_tree_built 1
 open_corners 8_route
 set_propagated_clock [all_clocks]
 
+# The clock tree stage gives each SRAM tap repeater's output net the
+# repeater's own name. The SPEF then cannot tell them apart and netlist
+# readers refuse them, so such a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from their driver: $renamed"
+
 # The three flavours of a cell share footprint and pins, so a swap
 # changes no wire and the routed database stays as routed
 foreach corner {slow fast} {
@@ -232,6 +245,60 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         [llength $launches] $eco_hold_margin $count [expr {[sta::worst_slack_cmd min] * 1e12}]]
     if {$count == 0} {
         break
+    }
+}
+
+# SRAM inputs need 50 ps of hold, and the SRAM's clock runs ahead of the
+# registers by less at FF than at SS. Where an SRAM input still misses
+# hold after the rounds above, the cells of its tap chain go one flavour
+# faster, from the SRAM up, where setup stays at the target or as it was.
+proc macro_hold {inst} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack ne "INF"} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
+proc tap_chain_cells {inst} {
+    set cells {}
+    set net [[$inst findITerm $::sram_clock_pin] getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {![string match BUF* [[$cell getMaster] getName]]} break
+        lappend cells $cell
+        set net [[$cell findITerm A] getNet]
+    }
+    return $cells
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set hold [macro_hold $inst]
+    if {$hold >= $eco_hold_margin} continue
+    foreach cell [tap_chain_cells $inst] {
+        set master [$cell getMaster]
+        set twin [flavour_twin $master 0]
+        if {$twin eq "NULL"} continue
+        set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+        replace_cell [$cell getName] [$twin getName]
+        set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+        set trial [macro_hold $inst]
+        if {$trial > $hold && $setup >= min($setup_before, $eco_setup_target)} {
+            lappend swapped [list tap [$cell getName] [$twin getName]]
+            puts [format "SRAM tap %s to %s: %s hold %.1f -> %.1f ps, setup %.1f ps" \
+                [$cell getName] [$twin getName] [$inst getName] $hold $trial $setup]
+            set hold $trial
+        } else {
+            replace_cell [$cell getName] [$master getName]
+            sta::worst_slack_cmd max
+        }
+        if {$hold >= $eco_hold_margin} break
     }
 }
 

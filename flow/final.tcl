@@ -9,19 +9,6 @@ set ::clock_tree_built 1
 open_corners 8_eco
 set_propagated_clock [all_clocks]
 
-# The clock tree stage gives each SRAM tap repeater's output net the
-# repeater's own name, which netlist readers refuse, so such a net takes
-# a suffix
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-        incr renamed
-    }
-}
-puts "nets renamed apart from their driver: $renamed"
-
 # ----------------------------------------------------------------------
 # Databases
 # ----------------------------------------------------------------------
