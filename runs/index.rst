@@ -29,6 +29,8 @@ Run  Commit      LANES   Stage reached  WNS (ps)  TNS    Hold  Overflow  DRC    
 6    c05adaf     4       9_final        +25.0     0      +0.1  0         0      --          14,623      second-pass.rst
 7    dd7f18d     4       9_final        +30.0     0      +1.5  0         0      13,537      14,662      closing-run.rst
 8    dd7f18d     4       B0 9_final     +14.0     0      +1.5  --        0      --          --          b0-trial.rst
+9    36cfe90     4       9_final        +6.4      0      +2.9  0         0      13,537      14,601      release-run.rst
+9    83b87c5     4       B0 9_final     +6.4      0      +2.4  --        0      --          --          release-run.rst
 ===  ==========  ======  =============  ========  =====  ====  ========  =====  ==========  ==========  =====================
 
 A dash means the stage that gives the figure was not reached, or, for
@@ -47,4 +49,8 @@ area from its sign-off run at ``dd7f18d``, and its placed area from the
 placement summary of its ``5_place``. Run 8 is the B0 change made on a
 copy of run 7's final database, with the flow's own setup and hold from
 its final stage and the router's markers; its overflow and areas do not
-apply to a metal-only change.
+apply to a metal-only change. Run 9 gives each stepping's sign-off setup,
+hold and routing markers; A0's final area is the command's
+``cell_area_um2`` and its placed area the design area of its placement
+report (22,795 um2) less the macros and taps, as for run 4. Its B0 row
+names the commit of B0's sign-off.

@@ -10,108 +10,104 @@ writes the pass's bitmap of written tiles and then its fence record. The
 block is flat (`oilbird_rsv`), in ASAP7, with 14 SRAM macros, for 943 ps
 at SS, 0.63 V, 100 C.
 
-![Routed oilbird_rsv of run 7: the staging and bitmap SRAMs along the north edge, the tile lists in the west column, the signal pins on the south and west edges](runs/pictures/final-small.png)
+![Routed oilbird_rsv of run 9: the staging and bitmap SRAMs along the north edge, the tile lists in the west column, the signal pins on the south and west edges](runs/pictures/final-small.png)
 
-The picture is `make picture-final`'s 64-colour copy of run 7's final
-layout.
+The picture is `make picture-final`'s 64-colour copy of run 9's final
+layout of stepping A0.
+
+This is release 1.0. The design is not signed off: the sign-off command
+cannot run its power and ir checks on the specification's zero macro
+power for the 64x28 tile lists, and the gpu_clk skew misses the
+specification by 1.6 ps (see Status).
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure and the run that made it (`runs/index.rst`). Implementation
-figures come from run 7 (`runs/closing-run.rst`), built in an empty build
-folder with the inputs of commit `dd7f18d`, whose sign-off run, which also
-made the function figures, ran at the same commit. The `make figures`
-figures come from the script as of `89feb57`, which reads the RVT views
-too. Stepping B0 has no routed database yet, so the table has no B0
-column.
+The table gives each target of the specification against the figures of
+run 9 (`runs/release-run.rst`, `runs/index.rst`), which built both
+steppings in an empty build folder from a fresh clone. Stepping A0's
+stages read the inputs of commit `36cfe90`, and its sign-off and the
+project's scripts ran in `make signoff` at that commit. Stepping B0 was
+built from A0's final database and signed off by `make b0-signoff` at
+`83b87c5`. The function figures (bench, coverage, mutants) are those of
+each stepping's sign-off run.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | A0 (run 9) | B0 (run 9) |
 |---|---|---|---|
-| gpu_clk setup at SS, 943 ps | WNS >= 0 at sign-off | +30.0 ps, every mode and corner met | run 7, `signoff` slack |
-| Hold | >= 0 at sign-off | +1.5 ps at FF, every mode and corner met | run 7, `signoff` slack |
-| Throughput, tile_cycles x lanes / 256 | at most 1.05 | tile_rate 1.0003 (64.02 cycles a tile, LANES = 4) | run 7, `signoff` goals |
-| Throughput at LANES = 8 | at most 1.05 | 1.009 (32.29 cycles a tile) | `make bench-lanes8` at `dd7f18d` |
-| Cells | about 50,000 (estimate), limit 100,000 | 93,686 after synthesis (flat), the planned size | run 7 |
-| Die area | at most 36,900 um2 | 36,894 um2 (269.514 x 136.890 um) | run 7, `signoff` goals |
-| SLVT share of cells | at most 32% | 10.15% after routing | run 7, `make figures` |
-| Utilization | 52% at the floorplan, at most 60% later | 51.71% at the floorplan, 56.82% after routing | run 7, `make figures` |
-| Scan | 16 gpu_clk chains of equal length, one ref_clk chain | 16 x 1,109 to 1,110 flops, 1 x 130 | run 7, `make figures` |
-| Spare cells | 1.5% to 2.5% of cell area | 1.8% (2,128 cells, 304 flops) | run 7, `make figures` |
-| Routing | no overflow, no marker, signals on M2 to M7 | overflow 0, no marker | run 7, `signoff` routing |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | run 7, `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | run 7, `signoff` mutants |
-| Four-state reset check | no unknown control output after reset | passes on the synthesized netlist | run 7, `make xprop` |
-| Power on the sustained workload | reported | 88.6 mW | run 7, `make ir-standin` |
-| Static IR drop | at most 3% a rail | VDD 0.79%, VSS 2.18% (command's own check, stand-in limits) | run 7, `make ir-standin` |
-| DRC, LVS | clean | both pass | run 7, `signoff` drc, lvs |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 25 pass, clocks fails, power and ir open under tool rows | run 7 |
-| Gate-level simulation | every run on both netlists | 20 of 20 | run 7, `signoff` gatesim |
-| Equivalence | final = synthesized netlist = RTL | equiv and rtl pass | run 7, `signoff` equiv, rtl |
-| Clock tree | clock-pin slew at most 60 ps at TT, port registers in the skew window | slew 61.1 ps at TT on 3 pins, fails; port registers within 26.0 ps at SS; latency 343 ps at SS | run 7, `signoff` clocks |
-| Clock skew (own script) | at most 47 ps, south port registers 30 ps | gpu_clk 56.5 ps and south 30.9 ps, both miss; ref_clk 15.9 ps | run 7, `make figures` |
-| Scan shift | every chain shifts | 17 of 17 chains | run 7, `make scan-shift` |
+| gpu_clk setup at SS, 943 ps | WNS >= 0 at sign-off | +6.4 ps, every mode and corner met | +6.4 ps, every mode and corner met |
+| Hold | >= 0 at sign-off | +2.9 ps at FF, every mode and corner met | +2.4 ps at FF, every mode and corner met |
+| Throughput, tile_cycles x lanes / 256 | at most 1.05 | tile_rate 1.0003 (64.02 cycles a tile, LANES = 4) | tile_rate 1.0003 (64.02 cycles a tile), with the two-slot read rule |
+| Throughput at LANES = 8 | at most 1.05 | 1.009 (32.29 cycles a tile), `make bench-lanes8` at `dd7f18d` | not run |
+| Cells | about 50,000 (estimate), limit 100,000 | 93,672 after synthesis (flat), the planned size | 93,574 for the patched RTL (the reference of equiv); no cell added to A0 |
+| Die area | at most 36,900 um2 | 36,894 um2 (269.514 x 136.890 um) | the same die |
+| SLVT share of cells | at most 32% | 10.25% after routing | 10.25% |
+| Utilization | 52% at the floorplan, at most 60% later | 51.71% at the floorplan, 56.59% after routing | 56.59%, as A0 |
+| Scan | 16 gpu_clk chains of equal length, one ref_clk chain | 16 x 1,109 to 1,110 flops, 1 x 130; shift passes on all 17 | the same chains; shift passes on all 17 |
+| Spare cells | 1.5% to 2.5% of cell area | 1.81% (2,128 cells, 304 flops) | 47 of them taken, 1,930 left (`runs/b0-spare-cells.txt`) |
+| Routing | no overflow, no marker, signals on M2 to M7 | overflow 0, no marker | no marker; 102 nets rerouted, no other wire changed |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 100% and 100%, one exclusion (12 runs) |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| Four-state reset check | no unknown control output after reset | passes on the synthesized netlist | passes on the patched synthesis |
+| Power on the sustained workload | reported | 88.9 mW (command's own check, stand-in limits) | 88.9 mW (the same stand-in) |
+| Static IR drop | at most 3% a rail | VDD 0.83%, VSS 2.18% (command's own check, stand-in limits) | VDD 0.83%, VSS 2.18% (the same stand-in) |
+| DRC, LVS | clean | both pass | both pass |
+| Gate-level simulation | every run on both netlists | 20 of 20 | 24 of 24 |
+| Equivalence | final = synthesized netlist = RTL | equiv and rtl pass | equiv (B0 netlist against the patched synthesis) and rtl (against the patched RTL) pass |
+| Frozen layers (B0) | placement, base layers, pins, pin order, outline and clock tree as A0's | does not apply | frozen passes: 0 changes to placement, base layers, pins, pin order, outline, clock tree, V7 to M9 |
+| Spare and tie cells a change (B0) | at most 30 | does not apply | 26 (read rule), 21 (error flag) |
+| Clock tree | clock-pin slew at most 60 ps at TT, port registers in the skew window | slew 47.4 ps at TT, port registers within 14.8 ps at SS | slew 47.4 ps at TT, port registers within 14.8 ps at SS |
+| Clock skew (own script) | at most 47 ps, south port registers 30 ps | gpu_clk 48.6 ps, misses; south 23.8 ps; ref_clk 16.2 ps | gpu_clk 48.6 ps, misses; south 23.8 ps; ref_clk 16.2 ps |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL on two stale pending rows (removed since), power and ir open under tool rows; every other check passes | SIGNOFF OPEN: 27 passed, power and ir open under tool rows |
+| Release run (`--release`) | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, power and ir fail (no open row is admitted) | B0_RELEASE |
 
 ## Status
 
-The design is not signed off. Run 7, the closing run of stepping A0 at
-`dd7f18d`, gave SIGNOFF FAIL: the clocks check failed on three clock pins,
-and the power and ir checks are open under rows that name a fault of the
-command. Closed at this commit:
+The design is not signed off. Closed at this commit:
 - Specification, interface, unit interfaces, test plan, protocol model,
   design review table and integration notes (`doc/`).
 - Murphi models of the write, response, bitmap and fence protocol
-  (`make model`, outside CI), each invariant seen to fail on a broken rule.
+  (`make model`, outside CI), each invariant seen to fail on a broken
+  rule; the B0 model is taken from the patched tree.
 - Bit-exact Python reference model with its tests (`make refmodel-test`).
 - Full RTL with all 14 macros behind wrappers, frozen at `8ac1f84`, with
-  one change after freeze (`3d2d00f`): the fence's W beat now leaves
-  within 6 cycles of the bitmap's last response, as its AW does, and the
-  testbench times both (worst 4 and 6 cycles). LANES = 4, with LANES = 8
-  also passing the bench.
+  one change after freeze (`3d2d00f`): the fence's W beat leaves within 6
+  cycles of the bitmap's last response, as its AW does, and the testbench
+  times both. LANES = 4, with LANES = 8 also passing the bench.
 - Top-level testbench of ten runs: 100% of lines and branches, mutants
   26 of 30 and 18 of 20 in control logic.
-- The flow from synthesis to GDS, with a repair stage of flavour swaps on
-  the routed database, and the hand-off views (`make handoff`).
-- Run 7 meets setup (+30.0 ps) and hold (+1.5 ps) in every mode and
-  corner, routes with no marker, and passes drc, lvs, electrical, equiv,
-  rtl, gatesim, coverage and mutants.
-- Static IR drop within 3% on both rails: VDD 0.79%, VSS 2.18% on run 7,
-  from the command's own ir check run by `make ir-standin`. Each bump's
-  pad now lands on the straps under it, and a VDD bump column stands over
-  the tile lists (specification, section 4.2).
-- ref_clk skew 15.9 ps against 47 ps (run 7, `make figures`): the buffer
-  of the far ref_clk sinks is fed from the tree by latency.
-- Stepping B0's RTL and test patches (`eco/`) pass its function checks on
-  the patched copy (12 runs, 100% of lines and branches, mutants 26 of 30
-  and 18 of 20), and CI runs them.
+- The flow from synthesis to GDS with a repair stage of flavour swaps on
+  the routed database, the B0 metal-only stage from spare and tie cells,
+  and the hand-off views of both steppings (`make handoff`).
+- Run 9 of A0 meets setup (+6.4 ps) and hold (+2.9 ps) in every mode and
+  corner, meets the clock-pin slew (47.4 ps at TT, run 7 missed it with
+  61.1 ps), routes with no marker, and passes drc, lvs, electrical, equiv,
+  rtl, gatesim, coverage, mutants and the goals.
+- Static IR drop within 3% on both rails (VDD 0.83%, VSS 2.18% on run 9)
+  from the command's own ir check run by `make ir-standin`.
+- The south port registers' skew (23.8 ps against 30 ps) and ref_clk skew
+  (16.2 ps against 47 ps) on run 9.
+- Stepping B0 built on run 9's A0 database: its sign-off gives SIGNOFF OPEN with 27 checks
+  passed and only power and ir open under tool rows, frozen finds no
+  change to placement, base layers, pins, outline or clock tree, 26 and
+  21 spare and tie cells serve the two changes, and the IR stand-in, scan
+  shift and reset check pass on it. Its function checks run in CI.
 
 Open:
-- Clock-pin slew at TT: 61.1 ps against 60 ps on three sinks of one gated
-  leaf in run 7. The repair stage's faster flavour of its buffer took it
-  from 62.9 ps; the rest is the leaf's wire, so the clock tree stage is to
-  split such a leaf before routing. Listed in `signoff/pending`.
 - The power and ir checks of signoff 1.6d stop on the limits' 0.0 mW
   macro power for the 64x28 lists ("must be a macro of the layout, with a
-  power above zero"). Their rows start with `tool:`, and `make
-  ir-standin`, which runs the command's own power and ir checks with
-  0.001 mW in its place, stands in (88.6 mW on the workload, VDD 0.79%,
-  VSS 2.18%). The analysis still takes about 2.9 mW for each 64x28, the
-  Liberty power, against the requirement's 1 mW, which is a property of
-  the command's power model (specification, section 4.2).
-- gpu_clk skew 56.5 ps against 47 ps, and the south port registers 30.9 ps
-  against 30 ps, by `make figures` on run 7 (run 6: 36.5 and 24.8 ps).
-  Sign-off's own port-skew window passes (26.0 ps at SS against 47 ps).
-  Listed in `signoff/pending` under the figures key.
-- The SRAM tap search left `g_list[5]` to `g_list[7]` 30 ps earlier than
-  its target (run 7 record, section 3).
-- Stepping B0's change has been made only as a trial on a copy of run 7's
-  final database (run 8, `runs/b0-trial.rst`): 26 and 21 spare and tie
-  cells for the two changes, 103 nets rerouted and nothing else moved,
-  and frozen, equiv, structure, lvs and drc pass. Its timing, clocks,
-  electrical, power and ir sign-off, the B0 build inside `make signoff`,
-  the hand-off views of both steppings and release 1.0 are not done. The
-  B0 hold rule of the Murphi model is patched only in the B0 copy, so
-  `make model` at the root still checks the earlier B0 rule.
+  power above zero"), for both steppings. Their rows start with `tool:`,
+  and the IR stand-in, which runs the command's own power and ir checks
+  with 0.001 mW in its place, stands in (`make ir-standin`, and within
+  `make b0-signoff`). The analysis still takes about 2.9 mW for each
+  64x28, the Liberty power, against the requirement's 1 mW, which is a
+  property of the command's power model (specification, section 4.2).
+- gpu_clk skew 48.6 ps against 47 ps by `make figures` on run 9 (run 7:
+  56.5 ps), after two changes of the clock tree. Sign-off's own port-skew
+  window passes with 14.8 ps. Listed in `signoff/pending` under the
+  figures key, with the next step.
+- Run 9's sign-off run read the two clock-pin slew rows that it showed to
+  be mended, so its verdict is FAIL; the rows were removed at `58799a8`,
+  and no whole sign-off run of A0 has read the list without them except
+  the release run, whose verdict does not admit open rows.
 
 The block is flat, so no flat-timing script across levels is needed.
 
@@ -126,7 +122,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's tests, `signoff run signoff/oilbird_rsv.toml
+It runs the reference model's tests, the B0 scripts' own checks on bad
+inputs (`make script-tests`), `signoff run signoff/oilbird_rsv.toml
 --only lock,design,bench,coverage,mutants` and the same function checks of
 stepping B0 on its patched copy, the flow through global placement with
 the floorplan, scan and bump-point checks, and `signoff run --early` on the
@@ -155,10 +152,12 @@ where a locked limit misstates the specification, the row starts with
 `limit:`.
 
 `make signoff` rebuilds every result from a clean checkout to GDS (about
-three hours, 1 h 40 min of it in detailed routing on 12 threads), checks
-the bump points of the sign-off configuration against the grid, runs the
-whole sign-off command and then the project's own scripts, and fails if
-any of them does. It runs outside CI.
+two and a half hours for A0, 1 h 20 min of it in detailed routing on 12
+threads), checks the bump points of the sign-off configuration against
+the grid, runs the whole sign-off command and then the project's own
+scripts, and then does the same for stepping B0 (`make b0-signoff`),
+which it builds from A0's final database in about 35 minutes. It fails if
+any step does, and runs outside CI.
 
 Other targets:
 
@@ -168,7 +167,11 @@ Other targets:
 | `make bench-lanes8` | The same at LANES = 8 |
 | `make model` | Runs both Murphi models |
 | `make synth floorplan pdn gpl place cts grt route eco final` | The flow, one checkpoint a stage in `build/oilbird_rsv/`, `9_final.gds` last; `THREADS` (8) and `ROUTE_THREADS` (12) pin the thread counts |
-| `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make handoff` | For each stepping: database, GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make b0-final` | Stepping B0 from A0's final database, in `build/oilbird_rsv_b0/` |
+| `make b0-signoff` | B0's sign-off and the project's scripts on it |
+| `make b0-spare-list` | Writes `runs/b0-spare-cells.txt` from B0's database |
+| `make script-tests` | The spare count and the B0 splice check on bad inputs |
 | `make scan-shift` | Shift simulation through all 17 chains (`SCAN_STAGE` picks the database) |
 | `make xprop` | Four-state reset check of the control outputs (Icarus) |
 | `make figures` | Utilization, SLVT and spare share, chains, clock skew and insertion (`STAGE`) |
