@@ -37,12 +37,12 @@ Commit        What it changed for the run
 Every A0 stage therefore read the inputs of ``36cfe90``, and the stages up
 to ``8_route`` those of ``ec80902``, which are the same. The RTL is the
 one frozen at ``8ac1f84`` with the fence fix of ``3d2d00f``, at LANES = 4.
-The A0 sign-off run and the project's scripts ran in ``make signoff`` at
-``36cfe90``. That make had read its makefiles before B0 joined the
-target, so B0 was built by ``make b0-final`` beside A0's sign-off and
-signed off by the B0 half of the same target, ``make b0-signoff
-SIGNOFF_ARGS=--record``, at ``83b87c5`` in the same clone and build
-folder. The release runs of section 8 ran beside them.
+The last ``make signoff SIGNOFF_ARGS=--record`` started at ``36cfe90``
+and ran A0's sign-off, the project's scripts on A0 and then B0's step
+(``make b0-signoff``). To save time, B0 itself was built beside A0's
+sign-off by ``make b0-final`` in the same clone and build folder, so
+that B0's step found it made. B0's sign-off read the pending list of
+``83b87c5``. The release runs of section 8 ran beside them.
 
 The changes against run 7 (``closing-run.rst``) are listed below.
 
@@ -295,6 +295,16 @@ of ``58799a8`` (``release-run/release_a0.txt``):
 It passed clocks with the slew rows gone, and a release admits no open
 row, so power and ir fail there.
 
+B0's first release run was stopped by the kernel's out-of-memory killer
+after 28 minutes (a python process of 8 GB), while it ran beside A0's
+release run and B0's sign-off run. It had passed every check it reached
+(lock, design, size, structure, grid, lvs, crossings, frozen, equiv,
+placement, electrical, parasitics, slack, corners, bench and macros), and
+power and ir gave errors there. It was started again alone with 6
+threads; its verdict is given below.
+
+B0_RELEASE_RESULT
+
 9 Before and after
 ==================
 
@@ -332,10 +342,9 @@ its hold rounds; which swap took it there was not traced.
 - A0's whole sign-off run read the two mended slew rows and gave FAIL on
   them. No whole run of A0 with the corrected list was made other than
   the release run.
-- ``make signoff`` did not run as one command from start to end: A0's
-  sign-off ran twice more after the fixes of section 4, the first two
-  runs were stopped, and B0 was built beside A0's sign-off and signed off
-  by ``make b0-signoff``, the B0 half of ``make signoff`` at ``83b87c5``.
+- ``make signoff`` did not run as one command from start to end: it was
+  started three times, the first two stopped at the faults of section 4,
+  and B0 was built by a separate ``make b0-final`` beside the third.
 - ``make rtl-lockstep``, ``make check-floorplan`` and ``make
   bench-lanes8`` were not run on this run.
 - After the run, the only change to an input of a flow stage is the

@@ -24,12 +24,11 @@ specification by 1.6 ps (see Status).
 
 The table gives each target of the specification against the figures of
 run 9 (`runs/release-run.rst`, `runs/index.rst`), which built both
-steppings in an empty build folder from a fresh clone. Stepping A0's
-stages read the inputs of commit `36cfe90`, and its sign-off and the
-project's scripts ran in `make signoff` at that commit. Stepping B0 was
-built from A0's final database and signed off by `make b0-signoff` at
-`83b87c5`. The function figures (bench, coverage, mutants) are those of
-each stepping's sign-off run.
+steppings in an empty build folder from a fresh clone. Its stages read
+the inputs of commit `36cfe90`, and `make signoff` at that commit ran
+both steppings' sign-off and the project's scripts, B0's with the
+pending list of `83b87c5`. The function figures (bench, coverage,
+mutants) are those of each stepping's sign-off run.
 
 | Target | Specification | A0 (run 9) | B0 (run 9) |
 |---|---|---|---|
