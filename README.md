@@ -128,14 +128,14 @@ stepping B0 on its patched copy, the flow through global placement with
 the floorplan, scan and bump-point checks, and `signoff run --early` on the
 placed database.
 
-CI aims at 20 minutes. `.ci/run` took 16 min 10 s on a fresh clone of
-`89feb57` with an empty HOME, all five steps passing: synthesis, floorplan
-and grid took 2:42, global placement 12:05 and the early check 1:22,
-while the function checks of both steppings ran beside them one after
-the other, because placement ran 2.5 times slower with more threads than
-cores. A second dry run, of `40e406f` with clock tree trials running
-beside it, took 22 min 25 s and also passed. An earlier landing took 32
-minutes. In a timed copy of
+CI aims at 20 minutes. `.ci/run` took 19 min 17 s on a fresh clone of
+`83b87c5` with an empty HOME, all six steps passing, while a sign-off run
+of 6 threads ran beside it. An earlier dry run, of `89feb57` on an idle
+machine, took 16 min 10 s: synthesis, floorplan and grid took 2:42,
+global placement 12:05 and the early check 1:22, while the function
+checks of both steppings ran beside them one after the other, because
+placement ran 2.5 times slower with more threads than cores. An earlier
+landing took 32 minutes. In a timed copy of
 the placement stage on run 7's grid, 13 of its 17 minutes went to the
 placer's first timing-driven reweighting, whose rebuffering runs on one
 thread and removed 6,692 buffers, 5,883 of them from synthesis. Removing
