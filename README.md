@@ -84,11 +84,12 @@ The design is not signed off. Closed at this commit:
   from the command's own ir check run by `make ir-standin`.
 - The south port registers' skew (23.8 ps against 30 ps) and ref_clk skew
   (16.2 ps against 47 ps) on run 9.
-- Stepping B0 built on run 9's A0 database: its sign-off gives SIGNOFF OPEN with 27 checks
-  passed and only power and ir open under tool rows, frozen finds no
-  change to placement, base layers, pins, outline or clock tree, 26 and
-  21 spare and tie cells serve the two changes, and the IR stand-in, scan
-  shift and reset check pass on it. Its function checks run in CI.
+- Stepping B0 built on run 9's A0 database. Its sign-off gives SIGNOFF
+  OPEN with 27 checks passed and only power and ir open under tool rows,
+  frozen finds no change to placement, base layers, pins, outline or
+  clock tree, 26 and 21 spare and tie cells serve the two changes, and
+  the IR stand-in, scan shift and reset check pass on it. Its function
+  checks run in CI.
 
 Open:
 - The power and ir checks of signoff 1.6d stop on the limits' 0.0 mW
@@ -107,6 +108,12 @@ Open:
   be mended, so its verdict is FAIL; the rows were removed at `58799a8`,
   and no whole sign-off run of A0 has read the list without them except
   the release run, whose verdict does not admit open rows.
+- B0 has to be built again on the A0 database that closes the gpu_clk
+  skew. B0's figures read its ref_clk insertion 10 ps later than A0's
+  with the same skew, and the cause was not looked into.
+- The Murphi message model has no property for the B0 hold itself: the
+  model also passes with the hold removed, so the hold and its release
+  rest on the B0 testbench runs (protocol model, section 8).
 
 The block is flat, so no flat-timing script across levels is needed.
 
