@@ -168,30 +168,30 @@ liveness failure was seen in a separate run of the same model with
 deadlock detection off. The runs are listed below with the first report
 that rumur gave.
 
-=====  ========  ========================================  ======================================
-Model  FAULT     Broken rule                               Report
-=====  ========  ========================================  ======================================
-Msg    1         Pass count decremented at retirement      Pass tile count
-Msg    2         ID back to the pool at retirement         Retire queue holds retired tiles once
-Msg    3         Younger pass may complete first           Fence out of pass order
-Msg B0 4         B0 rule holds either slot on one surface  Deadlock (liveness also fails
-                                                           with deadlock detection off)
-Msg    5         Slot freed before its bitmap is cleared   Bitmap bits belong to the pass
-Msg    6         Staging slot freed at the first burst     Staging slot held by one tile
-Msg    7         Pass end takes the ID of a tile job       ID held by one owner
-Msg    8         Third setup reuses the older slot         Slot holds one pass
-Msg    9         Descriptor burst not counted              Response count matches the bus
-Msg    11        Fence raised after the bitmap bursts      Fence issued before the bitmap
-                 issue, not after their responses          responses
-Pipe   1         Issue and response on one ID add          Count matches the bus
-                 instead of cancelling
-Pipe   2         Response on a zero count decremented      Range error on the count
-Pipe   3         Every burst marked as the last            ID held by one tile
-Pipe   4         No forwarding between updates             Read-out misses an update
-Pipe   5         Pass count decremented at retirement      Pass tile count
-Pipe   6         Pool register computed before the take    Pool offers a free ID
-Pipe   7         Retire queue pops only with two entries   Deadlock
-=====  ========  ========================================  ======================================
+======  ========  ========================================  ======================================
+Model   FAULT     Broken rule                               Report
+======  ========  ========================================  ======================================
+Msg     1         Pass count decremented at retirement      Pass tile count
+Msg     2         ID back to the pool at retirement         Retire queue holds retired tiles once
+Msg     3         Younger pass may complete first           Fence out of pass order
+Msg B0  4         B0 rule holds either slot on one surface  Deadlock (liveness also fails
+                                                            with deadlock detection off)
+Msg     5         Slot freed before its bitmap is cleared   Bitmap bits belong to the pass
+Msg     6         Staging slot freed at the first burst     Staging slot held by one tile
+Msg     7         Pass end takes the ID of a tile job       ID held by one owner
+Msg     8         Third setup reuses the older slot         Slot holds one pass
+Msg     9         Descriptor burst not counted              Response count matches the bus
+Msg     11        Fence raised after the bitmap bursts      Fence issued before the bitmap
+                  issue, not after their responses          responses
+Pipe    1         Issue and response on one ID add          Count matches the bus
+                  instead of cancelling
+Pipe    2         Response on a zero count decremented      Range error on the count
+Pipe    3         Every burst marked as the last            ID held by one tile
+Pipe    4         No forwarding between updates             Read-out misses an update
+Pipe    5         Pass count decremented at retirement      Pass tile count
+Pipe    6         Pool register computed before the take    Pool offers a free ID
+Pipe    7         Retire queue pops only with two entries   Deadlock
+======  ========  ========================================  ======================================
 
 7 Findings and decisions
 ========================

@@ -159,31 +159,31 @@ The AW, W and B pins, including ``axi_bready``, belong to
 from the master's side. The tracker's ID pool hands out the ID that a tile
 takes, and an ID returns to it when its tile's bitmap bit is written.
 
-=========================  ====  =====  =======================================
-Signal                     Dir   Width  Description
-=========================  ====  =====  =======================================
-pool_valid, pool_id        in    1, 6   Free ID offered
-id_take                    out   1      Pulse: a tile takes pool_id
-id_take_tag                out   16     Its tag
-aw_issue                   out   1      Pulse: a burst entered the AW queue
-aw_issue_id                out   6      Its ID
-aw_issue_last              out   1      Last burst on the ID (tile, bitmap or
-                                        fence)
-response_valid             out   1      A B response was taken at the pin in
-                                        the cycle before
-response_id                out   6      Its ID
-pass_job_valid             in    1      Bitmap write-out or fence waiting
-pass_job_fence             in    1      1 for the fence
-pass_job_slot, pass_job_id in    1, 6   Its slot and ID
-pass_job_take              out   1      Pulse: the master took the job
-bitmap_read                out   1      Read write-out beat bitmap_beat, at
-                                        most every other cycle
-bitmap_beat                out   7      Beat 0 to 127
-bitmap_data_valid          in    1      Four cycles after bitmap_read
-bitmap_data                in    256    The beat
-fence_record               in    256    Record of the pass being fenced,
-                                        with the current timestamp
-=========================  ====  =====  =======================================
+==========================  ====  =====  =======================================
+Signal                      Dir   Width  Description
+==========================  ====  =====  =======================================
+pool_valid, pool_id         in    1, 6   Free ID offered
+id_take                     out   1      Pulse: a tile takes pool_id
+id_take_tag                 out   16     Its tag
+aw_issue                    out   1      Pulse: a burst entered the AW queue
+aw_issue_id                 out   6      Its ID
+aw_issue_last               out   1      Last burst on the ID (tile, bitmap or
+                                         fence)
+response_valid              out   1      A B response was taken at the pin in
+                                         the cycle before
+response_id                 out   6      Its ID
+pass_job_valid              in    1      Bitmap write-out or fence waiting
+pass_job_fence              in    1      1 for the fence
+pass_job_slot, pass_job_id  in    1, 6   Its slot and ID
+pass_job_take               out   1      Pulse: the master took the job
+bitmap_read                 out   1      Read write-out beat bitmap_beat, at
+                                         most every other cycle
+bitmap_beat                 out   7      Beat 0 to 127
+bitmap_data_valid           in    1      Four cycles after bitmap_read
+bitmap_data                 in    256    The beat
+fence_record                in    256    Record of the pass being fenced,
+                                         with the current timestamp
+==========================  ====  =====  =======================================
 
 3.6 Timestamp
 -------------
