@@ -303,7 +303,14 @@ placement, electrical, parasitics, slack, corners, bench and macros), and
 power and ir gave errors there. It was started again alone with 6
 threads; its verdict is given below.
 
-B0_RELEASE_RESULT
+The second run (``release-run/release_b0.txt``) took 33 minutes:
+
+::
+
+    SIGNOFF FAIL oilbird_rsv_b0 (not signed off): 28 passed; failed: power,
+    ir; not applicable: antenna, rebuilt, levels, faults
+
+Every check but power and ir passed, frozen and record among them.
 
 9 Before and after
 ==================

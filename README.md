@@ -56,7 +56,7 @@ mutants) are those of each stepping's sign-off run.
 | Clock tree | clock-pin slew at most 60 ps at TT, port registers in the skew window | slew 47.4 ps at TT, port registers within 14.8 ps at SS | slew 47.4 ps at TT, port registers within 14.8 ps at SS |
 | Clock skew (own script) | at most 47 ps, south port registers 30 ps | gpu_clk 48.6 ps, misses; south 23.8 ps; ref_clk 16.2 ps | gpu_clk 48.6 ps, misses; south 23.8 ps; ref_clk 16.2 ps |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL on two stale pending rows (removed since), power and ir open under tool rows; every other check passes | SIGNOFF OPEN: 27 passed, power and ir open under tool rows |
-| Release run (`--release`) | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, power and ir fail (no open row is admitted) | B0_RELEASE |
+| Release run (`--release`) | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, power and ir fail (no open row is admitted) | SIGNOFF FAIL: 28 passed, power and ir fail (no open row is admitted) |
 
 ## Status
 
