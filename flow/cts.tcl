@@ -259,7 +259,7 @@ proc tap_chain {buffer net near_x near_y} {
         $repeater setLocation [expr {int($near_x + $fraction * ($buffer_x - $near_x))}] \
             [expr {int($near_y + $fraction * ($buffer_y - $near_y))}]
         $repeater setPlacementStatus PLACED
-        set out [odb::dbNet_create $block ${tag}_$k]
+        set out [odb::dbNet_create $block ${tag}_${k}_net]
         $out setSigType CLOCK
         [$repeater findITerm A] connect $input_net
         [$repeater findITerm Y] connect $out
@@ -394,6 +394,14 @@ proc gated_registers {gate} {
     return $found
 }
 
+proc mean_latency {pins clock} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [slow_latency [get_pins $pin] $clock]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
 # A delay buffer between a gate and its tree net
 proc insert_gate_buffer {gate cell} {
     set block [ord::get_db_block]
@@ -419,6 +427,19 @@ proc remove_gate_buffer {gate buffer} {
     odb::dbNet_destroy $net
 }
 
+proc ungated_mean {gated_pins} {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] gpu_clk] {
+        if {[dict exists $gated_pins [string map {\\ {}} [get_full_name $pin]]]} continue
+        set sum [expr {$sum + [dict get $corners slow]}]
+        incr count
+    }
+    set mean [expr {$sum / $count * 1e12}]
+    puts [format "gpu_clk ungated register mean %.1f ps over %d registers" $mean $count]
+    return $mean
+}
+
 # The tree builder leaves gated branches 10 to 35 ps ahead of the
 # ungated registers, so each gate is moved to the tree net that brings
 # its registers' mean to the ungated mean
@@ -436,44 +457,35 @@ if {$gate_balance} {
             dict set gated_pins [string map {\\ {}} $pin] [$gate getName]
         }
     }
-    set sum 0.0
-    set count 0
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] gpu_clk] {
-        if {[dict exists $gated_pins [string map {\\ {}} [get_full_name $pin]]]} continue
-        set sum [expr {$sum + [dict get $corners slow]}]
-        incr count
-    }
-    set ungated_mean [expr {$sum / $count * 1e12}]
-    puts [format "gpu_clk ungated register mean %.1f ps over %d registers" $ungated_mean $count]
+    set ungated_mean [ungated_mean $gated_pins]
     set leads {}
     foreach gate $gates {
         set pins [gated_registers $gate]
-        set sum 0.0
-        foreach pin $pins {
-            set sum [expr {$sum + [slow_latency [get_pins $pin] gpu_clk]}]
-        }
-        set lead [expr {$ungated_mean + $gate_balance_bias - $sum / [llength $pins]}]
+        set lead [expr {$ungated_mean + $gate_balance_bias - [mean_latency $pins gpu_clk]}]
         lappend leads [list $gate $lead [llength $pins]]
         puts [format "gate %-40s %4d registers %+.1f ps from the ungated mean" [$gate getName] [llength $pins] [expr {-$lead}]]
     }
 
-    # Delay of each buffer size, measured once at the gate with the
-    # largest lead, since every gate's clock pin is the same load
+    # Delay of each buffer size, measured once at the registers of the
+    # gate with the largest lead. Measured at the gate's clock pin it read
+    # about 6 ps more, because the buffer also unloads the tree net and the
+    # gate drives faster from a buffer.
     set probe [lindex [lsort -real -decreasing -index 1 $leads] 0 0]
-    set probe_pin [$probe getName]/CLK
-    set before [slow_latency [get_pins $probe_pin] gpu_clk]
+    set probe_pins [gated_registers $probe]
+    set before [mean_latency $probe_pins gpu_clk]
     set buffer [insert_gate_buffer $probe [lindex $gate_delay_cells 0]]
     set delays [dict create]
     foreach cell $gate_delay_cells {
         $buffer swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
         sta::worst_slack_cmd max
-        dict set delays $cell [expr {[slow_latency [get_pins $probe_pin] gpu_clk] - $before}]
+        dict set delays $cell [expr {[mean_latency $probe_pins gpu_clk] - $before}]
         puts [format "gate delay %-24s %.1f ps" $cell [dict get $delays $cell]]
     }
     remove_gate_buffer $probe $buffer
 
     set inserted 0
+    set gate_buffers [dict create]
     foreach entry $leads {
         lassign $entry gate lead
         set best ""
@@ -485,7 +497,7 @@ if {$gate_balance} {
             }
         }
         if {$best eq ""} continue
-        insert_gate_buffer $gate $best
+        dict set gate_buffers $gate [insert_gate_buffer $gate $best]
         incr inserted
         puts [format "  %-42s %s, %+.1f ps expected" [$gate getName] $best [expr {[dict get $delays $best] - $lead}]]
     }
@@ -560,6 +572,46 @@ foreach tap $remote_taps {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
+# Gate delay buffers, second pass
+# ----------------------------------------------------------------------
+
+# The SRAM and remote taps load the tree nets after the first pass, which
+# moved the gated groups about 5 ps against the ungated mean. Each delay
+# buffer is resized or removed by the lead it now measures. No gate gets
+# a new buffer, because a buffer on the ingress entries' gates cost more
+# scan hold buffers between the entries than it saved.
+if {$gate_balance} {
+    sta::worst_slack_cmd max
+    set ungated_mean [ungated_mean $gated_pins]
+    set changed 0
+    dict for {gate buffer} $gate_buffers {
+        set lead [expr {$ungated_mean + $gate_balance_bias - [mean_latency [gated_registers $gate] gpu_clk]}]
+        set current [[$buffer getMaster] getName]
+        set best $current
+        set best_error [expr {abs($lead)}]
+        dict for {cell delay} $delays {
+            set error [expr {abs($lead + [dict get $delays $current] - $delay)}]
+            if {$error < $best_error} {
+                set best $cell
+                set best_error $error
+            }
+        }
+        if {$best_error >= abs($lead + [dict get $delays $current])} {
+            remove_gate_buffer $gate $buffer
+            dict unset gate_buffers $gate
+            set best none
+            incr changed
+        } elseif {$best ne $current} {
+            $buffer swapMaster [[ord::get_db] findMaster $best]
+            incr changed
+        }
+        puts [format "  %-42s %+.1f ps, %s to %s" [$gate getName] [expr {-$lead}] $current $best]
+    }
+    puts "gate delay buffers changed: $changed, kept: [dict size $gate_buffers]"
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------
 
@@ -580,7 +632,7 @@ report_worst_slack -min -digits 1
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_cts
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

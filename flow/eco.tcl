@@ -9,18 +9,19 @@ set ::clock_tree_built 1
 open_corners 8_route
 set_propagated_clock [all_clocks]
 
-# The clock tree stage gives each SRAM tap repeater's output net the
-# repeater's own name. The SPEF then cannot tell them apart and netlist
-# readers refuse them, so such a net takes a suffix.
+# A net named as an instance makes the SPEF ambiguous and the netlist
+# unreadable (run 9's SRAM tap repeaters before the clock tree stage named
+# their nets apart)
 set block [ord::get_db_block]
-set renamed 0
+set clashes {}
 foreach net [$block getNets] {
     if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-        incr renamed
+        lappend clashes [$net getName]
     }
 }
-puts "nets renamed apart from their driver: $renamed"
+if {[llength $clashes]} {
+    utl::error FLW 143 "[llength $clashes] net(s) named as an instance: [lrange $clashes 0 9]"
+}
 
 # The three flavours of a cell share footprint and pins, so a swap
 # changes no wire and the routed database stays as routed

@@ -11,16 +11,6 @@ read_db $run_dir/8_route.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-# Nets named as an instance take a suffix, as in eco.tcl
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-        incr renamed
-    }
-}
-puts "nets renamed apart from their driver: $renamed"
-
 # The flavours share footprint and pins, so no wire changes
 set swaps [open $run_dir/8_eco_swaps.txt]
 set count 0

@@ -53,7 +53,7 @@ report_worst_slack -min -digits 1
 # routed again in full for its overflow, guides and parasitics.
 repair_design
 repair_timing -setup -setup_margin $setup_margin_cts
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement -max_displacement $max_displacement
 
 set overflow [routed_overflow {

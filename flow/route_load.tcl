@@ -21,3 +21,30 @@ proc open_corners {name} {
     # Hold repair may use the delay cells that placement keeps out
     unset_dont_use $::hold_cells
 }
+
+# OpenROAD's hold repair restarts its buffer count at each undo, and its
+# pass loop then sees no progress and stops short of the margin (run 7's
+# log gave 441 where the database held 8,217). The repair is called again
+# while hold is under the margin and the last call still added buffers.
+proc hold_buffer_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc repair_hold {margin {calls 4}} {
+    set count [hold_buffer_count]
+    for {set call 1} {$call <= $calls} {incr call} {
+        repair_timing -hold -hold_margin $margin
+        set added [expr {[hold_buffer_count] - $count}]
+        incr count $added
+        set slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+        puts [format "hold repair call %d: %d buffers added, %d in the design, worst hold %.1f ps" \
+            $call $added $count $slack]
+        if {$slack >= $margin || $added == 0} break
+    }
+}
