@@ -427,19 +427,6 @@ proc remove_gate_buffer {gate buffer} {
     odb::dbNet_destroy $net
 }
 
-proc ungated_mean {gated_pins} {
-    set sum 0.0
-    set count 0
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] gpu_clk] {
-        if {[dict exists $gated_pins [string map {\\ {}} [get_full_name $pin]]]} continue
-        set sum [expr {$sum + [dict get $corners slow]}]
-        incr count
-    }
-    set mean [expr {$sum / $count * 1e12}]
-    puts [format "gpu_clk ungated register mean %.1f ps over %d registers" $mean $count]
-    return $mean
-}
-
 # The tree builder leaves gated branches 10 to 35 ps ahead of the
 # ungated registers, so each gate is moved to the tree net that brings
 # its registers' mean to the ungated mean
@@ -457,7 +444,15 @@ if {$gate_balance} {
             dict set gated_pins [string map {\\ {}} $pin] [$gate getName]
         }
     }
-    set ungated_mean [ungated_mean $gated_pins]
+    set sum 0.0
+    set count 0
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] gpu_clk] {
+        if {[dict exists $gated_pins [string map {\\ {}} [get_full_name $pin]]]} continue
+        set sum [expr {$sum + [dict get $corners slow]}]
+        incr count
+    }
+    set ungated_mean [expr {$sum / $count * 1e12}]
+    puts [format "gpu_clk ungated register mean %.1f ps over %d registers" $ungated_mean $count]
     set leads {}
     foreach gate $gates {
         set pins [gated_registers $gate]
@@ -467,9 +462,9 @@ if {$gate_balance} {
     }
 
     # Delay of each buffer size, measured once at the registers of the
-    # gate with the largest lead. Measured at the gate's clock pin it read
-    # about 6 ps more, because the buffer also unloads the tree net and the
-    # gate drives faster from a buffer.
+    # gate with the largest lead. The gate's own clock pin overstates it,
+    # because the buffer also unloads the tree net and the gate then
+    # drives from a stronger source.
     set probe [lindex [lsort -real -decreasing -index 1 $leads] 0 0]
     set probe_pins [gated_registers $probe]
     set before [mean_latency $probe_pins gpu_clk]
@@ -485,7 +480,6 @@ if {$gate_balance} {
     remove_gate_buffer $probe $buffer
 
     set inserted 0
-    set gate_buffers [dict create]
     foreach entry $leads {
         lassign $entry gate lead
         set best ""
@@ -497,7 +491,7 @@ if {$gate_balance} {
             }
         }
         if {$best eq ""} continue
-        dict set gate_buffers $gate [insert_gate_buffer $gate $best]
+        insert_gate_buffer $gate $best
         incr inserted
         puts [format "  %-42s %s, %+.1f ps expected" [$gate getName] $best [expr {[dict get $delays $best] - $lead}]]
     }
@@ -570,46 +564,6 @@ foreach tap $remote_taps {
     tap_from_tree $buffer $sink $buffer_x $buffer_y $clock [dict get $register_mean $clock]
 }
 estimate_parasitics -placement
-
-# ----------------------------------------------------------------------
-# Gate delay buffers, second pass
-# ----------------------------------------------------------------------
-
-# The SRAM and remote taps load the tree nets after the first pass, which
-# moved the gated groups about 5 ps against the ungated mean. Each delay
-# buffer is resized or removed by the lead it now measures. No gate gets
-# a new buffer, because a buffer on the ingress entries' gates cost more
-# scan hold buffers between the entries than it saved.
-if {$gate_balance} {
-    sta::worst_slack_cmd max
-    set ungated_mean [ungated_mean $gated_pins]
-    set changed 0
-    dict for {gate buffer} $gate_buffers {
-        set lead [expr {$ungated_mean + $gate_balance_bias - [mean_latency [gated_registers $gate] gpu_clk]}]
-        set current [[$buffer getMaster] getName]
-        set best $current
-        set best_error [expr {abs($lead)}]
-        dict for {cell delay} $delays {
-            set error [expr {abs($lead + [dict get $delays $current] - $delay)}]
-            if {$error < $best_error} {
-                set best $cell
-                set best_error $error
-            }
-        }
-        if {$best_error >= abs($lead + [dict get $delays $current])} {
-            remove_gate_buffer $gate $buffer
-            dict unset gate_buffers $gate
-            set best none
-            incr changed
-        } elseif {$best ne $current} {
-            $buffer swapMaster [[ord::get_db] findMaster $best]
-            incr changed
-        }
-        puts [format "  %-42s %+.1f ps, %s to %s" [$gate getName] [expr {-$lead}] $current $best]
-    }
-    puts "gate delay buffers changed: $changed, kept: [dict size $gate_buffers]"
-    estimate_parasitics -placement
-}
 
 # ----------------------------------------------------------------------
 # Constraints against the built tree
