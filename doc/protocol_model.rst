@@ -48,8 +48,9 @@ covers every round-robin position. The B0 issue rule is the constant
 ``STEPPING_B0``. A tile read then needs two free staging slots, and the
 younger slot issues nothing while the older slot is open on the same
 surface and its fence has not been acknowledged. The release at the
-fence's response comes with the B0 patch, so the B0 runs take the message
-model of the patched tree.
+fence's response, the property of the hold and its fault switches come
+with the B0 patch, so the B0 runs take the message model of the patched
+tree.
 
 2 Pipeline model
 ================
@@ -128,9 +129,18 @@ pass
 Read-out sees every update            Data         Both (checked at the read)
 Fence after every write of its pass   Order        Messages (checked at the fence)
 Fences in pass order                  Order        Messages (checked at the fence)
+Younger pass held until the older     Order        Messages, B0 only
+fence's response
 No deadlock                           Deadlock     Both
 Every pass is fenced                  Liveness     Messages
 ====================================  ===========  ===================================
+
+The B0 hold is stated over the tiles rather than over the issue enable.
+While both slots are open on one surface and the older pass's fence has
+had no response, no tile of the younger slot may be staged, held by an ID
+or set in its bitmap. The model has no crossbar, so the tile read into
+staging stands for the request on ``xb_req``, and the first younger read
+breaks the property at once.
 
 5 Results
 =========
@@ -138,16 +148,17 @@ Every pass is fenced                  Liveness     Messages
 The results below are from one run of ``make model`` with
 ``MODEL_THREADS=3``, in which the B0 model was taken from the patched tree
 and so checked the rule that releases the younger pass at the older
-fence's response. The verifiers were compiled with ``cc -O2 -mcx16`` and
-ran on a shared machine, so the times are a guide only. No run found an
-error.
+fence's response, together with the property of the hold. The verifiers
+were compiled with ``cc -O2 -mcx16`` and ran on a shared machine, so the
+times are a guide only. No run found an error. An invariant adds no
+state, so the B0 count is the same with and without the hold's property.
 
 ===================  ==========  ===========  ==========
 Run                  States      Rules fired  Time
 ===================  ==========  ===========  ==========
-Messages, A0         2,705,467   9,953,712    70 s
-Messages, B0         1,483,423   5,127,380    37 s
-Pipeline             2,024,652   15,115,140   126 s
+Messages, A0         2,705,467   9,953,712    73 s
+Messages, B0         1,483,423   5,127,380    38 s
+Pipeline             2,024,652   15,115,140   115 s
 ===================  ==========  ===========  ==========
 
 The pipeline model first ran at three passes and three tiles. It was
@@ -163,10 +174,10 @@ only stutter is reported as a deadlock.
 Each property was seen to fail once. A constant ``FAULT`` in each model
 breaks one rule when it is set, and ``make model-faults`` runs every value
 and fails if any run passes. The committed models set ``FAULT`` to 0. The
-B0 run takes the patched message model, as ``make model`` does, and its
-liveness failure was seen in a separate run of the same model with
-deadlock detection off. The runs are listed below with the first report
-that rumur gave.
+B0 runs take the patched message model, as ``make model`` does, and the
+liveness failure of fault 4 was seen in a separate run of the same model
+with deadlock detection off. The runs are listed below with the first
+report that rumur gave.
 
 ======  ========  ========================================  ======================================
 Model   FAULT     Broken rule                               Report
@@ -183,6 +194,12 @@ Msg     8         Third setup reuses the older slot         Slot holds one pass
 Msg     9         Descriptor burst not counted              Response count matches the bus
 Msg     11        Fence raised after the bitmap bursts      Fence issued before the bitmap
                   issue, not after their responses          responses
+Msg B0  12        Younger slot never held                   Younger pass held until the older
+                                                            fence's response
+Msg B0  13        Hold released when the older pass         Younger pass held until the older
+                  completes                                 fence's response
+Msg B0  14        Hold released when the master takes the   Younger pass held until the older
+                  older fence, before its response          fence's response
 Pipe    1         Issue and response on one ID add          Count matches the bus
                   instead of cancelling
 Pipe    2         Response on a zero count decremented      Range error on the count
@@ -238,11 +255,14 @@ liveness property. Neither model has more than two IDs, so the 64-to-1
 selects and the timing of the count update are left to the RTL and to
 static timing.
 
-No property of the message model states the B0 hold itself. The B0 run
-shows that the rule cannot deadlock and keeps every other property, but
-the same model without the hold, or with one free staging slot needed,
-also finds no error. The hold and its release are left to the B0
-testbench case of section 9.
+The B0 hold and its release at the older fence's response are checked by
+the property of section 4, which fails when the hold is removed or
+released early (faults 12 to 14). The message model has no clock, so the
+edges from that response to the younger pass's first request are left to
+the B0 testbench case of section 9. The B0 rule of two free staging
+slots has no property. A run of the B0 model with one free slot needed
+also found no error (1,770,119 states), so that rule rests on the B0
+testbench runs.
 
 9 Testbench cases
 =================

@@ -18,17 +18,57 @@
    },
 --- a/model/murphi/messages.m
 +++ b/model/murphi/messages.m
-@@ -125,7 +125,9 @@
+@@ -125,7 +125,20 @@
      if FAULT = 4 then
        return !(slot_open[1-s] & slot_surface[1-s] = slot_surface[s]);
      end;
 -    return !(slot_open[1-s] & older_slot = 1-s & slot_surface[1-s] = slot_surface[s]);
++
++    -- Hold removed or released early
++    if FAULT = 12 then
++      return true;
++    end;
++    if FAULT = 13 | FAULT = 14 then
++      return !(slot_open[1-s] & older_slot = 1-s & slot_surface[1-s] = slot_surface[s]
++               & !(pass_end != PE_IDLE & pass_end_slot = 1-s
++                   & (FAULT = 13 | pass_end = PE_FENCE_WAIT)));
++    end;
++
 +    -- The hold ends with the older fence's response, ahead of the clear
 +    return !(slot_open[1-s] & older_slot = 1-s & slot_surface[1-s] = slot_surface[s]
 +             & !(pass_end = PE_FENCE_WAIT & pass_end_slot = 1-s & fence_acked));
    end;
    return true;
  end;
+@@ -210,6 +223,14 @@
+   return n;
+ end;
+ 
++-- Some tile of slot s has left its list
++function any_tile_read(s : slot_t) : boolean;
++begin
++  return exists k : 0..STAGING-1 do k < done_count & done_queue[k].slot = s end
++       | exists i : id_t do id_state[i].owner = TILE & id_state[i].tile.slot = s end
++       | exists p : pos_t do bitmap[s][p] end;
++end;
++
+ -- ----------------------------------------------------------------------
+ -- Command link
+ -- ----------------------------------------------------------------------
+@@ -692,6 +713,13 @@
+     end
+   end;
+ 
++-- B0 hold
++invariant "younger pass held until the older fence's response"
++  STEPPING_B0 & slot_open[0] & slot_open[1]
++  & slot_surface[0] = slot_surface[1]
++  & !(pass_end = PE_FENCE_WAIT & pass_end_slot = older_slot & fence_acked)
++    -> !any_tile_read(1-older_slot);
++
+ -- Progress
+ liveness "every pass is fenced"
+   fences_acked = PASSES;
 --- a/model/oilbird_model.py
 +++ b/model/oilbird_model.py
 @@ -731,3 +731,78 @@

@@ -111,9 +111,14 @@ Open:
 - B0 has to be built again on the A0 database that closes the gpu_clk
   skew. B0's figures read its ref_clk insertion 10 ps later than A0's
   with the same skew, and the cause was not looked into.
-- The Murphi message model has no property for the B0 hold itself: the
-  model also passes with the hold removed, so the hold and its release
-  rest on the B0 testbench runs (protocol model, section 8).
+- The Murphi message model checks the B0 hold with an invariant that no
+  tile of the younger pass leaves its list while the older pass on its
+  surface waits for its fence's response. `make model` finds no error
+  (B0 model 1,483,423 states, A0 2,705,467), and the property fails with
+  the hold removed or released early (`make model-faults`). The rule of
+  two free staging slots still has no property, because the model also
+  passes with one, so it rests on the B0 testbench runs (protocol model,
+  section 8).
 
 The block is flat, so no flat-timing script across levels is needed.
 
