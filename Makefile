@@ -43,6 +43,7 @@ script-tests:
 	@! python3 scripts/spare_count.py tests/cases/spare_count_over_limit.tsv \
 		|| { echo "spare_count.py passed a change over its limit"; exit 1; }
 	python3 tests/b0_splice_unwired.py
+	python3 tests/b0_rule_spacing.py
 
 # ----------------------------------------------------------------------
 # Sign-off

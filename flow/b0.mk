@@ -115,7 +115,8 @@ $(B0_RUN_DIR)/8_eco.odb: $(B0_RUN_DIR)/8_eco.hash
 # ----------------------------------------------------------------------
 
 # A0's final stage runs unchanged in the B0 folder, whose 8_eco.odb is
-# the incrementally routed database
+# the incrementally routed database. The new wires must keep the clock
+# trunks' rule spacing, which the held copy stands in for by wider wires.
 b0-final: $(B0_RUN_DIR)/9_final.gds
 
 $(B0_RUN_DIR)/9_final.hash: $(B0_RUN_DIR)/8_eco.odb FORCE
@@ -129,6 +130,9 @@ $(B0_RUN_DIR)/9_final.gds: $(B0_RUN_DIR)/9_final.hash
 		--changes $(B0_RUN_DIR)/8_eco_touched.txt > $(B0_LOG_DIR)/9_wires.log 2>&1 \
 		|| { tail -n 20 $(B0_LOG_DIR)/9_wires.log; exit 1; }
 	@head -n 20 $(B0_LOG_DIR)/9_wires.log
+	@$(B0_HOLD) spacing --design $(B0_RUN_DIR)/9_final.def --touched $(B0_RUN_DIR)/8_eco_touched.txt \
+		$(B0_LEFS) > $(B0_LOG_DIR)/9_spacing.log 2>&1 || { head -n 20 $(B0_LOG_DIR)/9_spacing.log; exit 1; }
+	@cat $(B0_LOG_DIR)/9_spacing.log
 
 # ----------------------------------------------------------------------
 # Spare cells

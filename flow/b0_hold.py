@@ -147,11 +147,49 @@ def layer_widths(path, units):
     return widths
 
 
+# The plain SPACING statement of each layer, without RANGE or other terms
+def layer_spacings(path, units):
+    spacings = {}
+    layer = None
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if words[:1] == ["LAYER"] and len(words) == 2:
+                layer = words[1]
+            elif words[:1] == ["SPACING"] and words[2:3] == [";"] and layer and layer not in spacings:
+                spacings[layer] = round(float(words[1]) * units)
+            elif words[:1] == ["END"] and layer and words[1:2] == [layer]:
+                layer = None
+    return spacings
+
+
+# Width and spacing of each layer of each rule in NONDEFAULTRULES
+def nondefault_rules(lines):
+    rules = {}
+    if not any(line.startswith("NONDEFAULTRULES ") for line in lines):
+        return rules
+    start, end = section(lines, "NONDEFAULTRULES")
+    rule = None
+    for line in lines[start + 1:end]:
+        words = line.split()
+        if words[:1] == ["-"]:
+            rule = rules.setdefault(words[1], {})
+        elif words[:2] == ["+", "LAYER"] and rule is not None:
+            terms = dict(zip(words[3::2], words[4::2]))
+            rule[words[2]] = (int(terms.get("WIDTH", 0)), int(terms.get("SPACING", 0)))
+    return rules
+
+
+def net_rule(entry):
+    match = re.search(r"\+ NONDEFAULTRULE\s+(\S+)", " ".join(entry))
+    return match.group(1) if match else None
+
+
 # One statement of regular wiring as special wiring of the same shapes:
 # the width written out, each wire end's extension given, and a patch
 # (RECT) as a short wire of its own. SHAPE STRIPE makes the router take
 # each box as it is.
-def special_statements(statement, widths, last):
+def special_statements(statement, widths, last, widened):
     words = statement.replace("(", " ( ").replace(")", " ) ").split()
     layer = words[0]
     width = widths[layer]
@@ -200,6 +238,8 @@ def special_statements(statement, widths, last):
             out.append(f"{layer} {height} + SHAPE STRIPE ( {left} {middle} 0 ) ( {right} {middle} 0 )")
     elif len(resolved) >= 2:
         text = " ".join(f"( {px} {py} {pe} )" for px, py, pe in resolved)
+        if layer in widened and "TAPER" not in words:
+            width = widened[layer]
         out.append(f"{layer} {width} + SHAPE STRIPE {text}" + (f" {via}" if via else ""))
     elif resolved and via:
         px, py, _ = resolved[0]
@@ -221,6 +261,19 @@ def make_held(arguments):
                      for line in lines if line.startswith("UNITS DISTANCE")))
     widths = layer_widths(arguments.tech_lef, units)
     reach = int(arguments.reach * units)
+
+    # Special wiring carries no rule, so a held net's rule spacing beyond
+    # the layer's own is drawn into its width on each side. The router then
+    # keeps the adjacent tracks free as A0's route did. Tapered segments,
+    # which run at the default rule near pins, keep their width. From M4 up
+    # the wider shape falls under the LEF's wide-wire spacing (72 nm), so
+    # the second track each side stays free as well.
+    spacings = layer_spacings(arguments.tech_lef, units)
+    widened = {}
+    for rule, layers in nondefault_rules(lines).items():
+        widened[rule] = {layer: width + 2 * (spacing - spacings[layer])
+                         for layer, (width, spacing) in layers.items()
+                         if layer in spacings and spacing > spacings[layer]}
 
     component_start, component_end = section(lines, "COMPONENTS")
     special_start, special_end = section(lines, "SPECIALNETS")
@@ -278,6 +331,7 @@ def make_held(arguments):
 
     regular = []
     held = []
+    ruled = 0
     for name, entry in nets:
         text = " ".join(line.strip() for line in entry).rstrip(";").rstrip()
         match = re.search(r"\+ (?:ROUTED|FIXED|COVER)\b", text)
@@ -292,9 +346,11 @@ def make_held(arguments):
 
         statements = []
         last = (0, 0)
+        rule_widths = widened.get(net_rule(entry), {})
+        ruled += bool(rule_widths)
         for part in re.split(r"\bNEW\b", text[match.end():]):
             if part.strip():
-                converted, last = special_statements(part.strip(), widths, last)
+                converted, last = special_statements(part.strip(), widths, last, rule_widths)
                 statements.extend(converted)
         wiring = "\n      NEW ".join(statements)
         held.append(f"    - {name} {' '.join(connections)} + USE SIGNAL\n      + ROUTED {wiring} ;\n")
@@ -320,9 +376,9 @@ def make_held(arguments):
     out.extend(lines[net_end:])
     with open(arguments.out, "w") as design:
         design.writelines(out)
-    print(f"b0_hold: {len(regular)} touched nets to route, {len(held)} nets held as special wiring, "
-          f"{len(kept_cells)} of {len(places)} cells, die {(die[2] - die[0]) / units:.1f} x "
-          f"{(die[3] - die[1]) / units:.1f} um")
+    print(f"b0_hold: {len(regular)} touched nets to route, {len(held)} nets held as special wiring "
+          f"({ruled} widened to their rule's spacing), {len(kept_cells)} of {len(places)} cells, "
+          f"die {(die[2] - die[0]) / units:.1f} x {(die[3] - die[1]) / units:.1f} um")
     return 0
 
 
@@ -392,24 +448,133 @@ def splice(arguments):
     return 0
 
 
+# ----------------------------------------------------------------------
+# Rule spacing
+# ----------------------------------------------------------------------
+
+# Wire segments and patches of one net's regular wiring as boxes, each
+# with its layer and whether it is tapered to the default rule
+def wire_boxes(text, widths, rule_widths):
+    boxes = []
+    x = y = 0
+    for part in re.split(r"\bNEW\b", text):
+        words = part.replace("(", " ( ").replace(")", " ) ").split()
+        if not words:
+            continue
+        layer = words[0]
+        tapered = "TAPER" in words
+        width = widths[layer] if tapered or layer not in rule_widths else rule_widths[layer]
+        rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", part)
+        points = []
+        for point in POINT.finditer(re.sub(r"RECT\s*\([^)]*\)", " ", part)):
+            x = x if point.group(1) == "*" else int(point.group(1))
+            y = y if point.group(2) == "*" else int(point.group(2))
+            extension = re.match(r"\(\s*\S+\s+\S+\s+(\d+)", point.group(0))
+            points.append((x, y, int(extension.group(1)) if extension else width // 2))
+        if rect:
+            left, bottom, right, top = (int(value) for value in rect.groups())
+            boxes.append((layer, tapered, (x + left, y + bottom, x + right, y + top)))
+            continue
+        for (x0, y0, e0), (x1, y1, e1) in zip(points, points[1:]):
+            if y0 == y1:
+                start, end = (x0 - e0, x1 + e1) if x0 <= x1 else (x1 - e1, x0 + e0)
+                boxes.append((layer, tapered, (start, y0 - width // 2, end, y0 + width - width // 2)))
+            else:
+                start, end = (y0 - e0, y1 + e1) if y0 <= y1 else (y1 - e1, y0 + e0)
+                boxes.append((layer, tapered, (x0 - width // 2, start, x0 + width - width // 2, end)))
+    return boxes
+
+
+# A touched net's wire beside a rule net's wire, along a common run on one
+# layer, must keep the rule's spacing. The router of the held copy sees no
+# rule, so this is checked on the final design.
+def check_spacing(arguments):
+    with open(arguments.design) as source:
+        lines = source.readlines()
+    touched = read_names(arguments.touched)
+    units = int(next(re.search(r"UNITS DISTANCE MICRONS (\d+)", line).group(1)
+                     for line in lines if line.startswith("UNITS DISTANCE")))
+    widths = layer_widths(arguments.tech_lef, units)
+    rules = nondefault_rules(lines)
+
+    start, end = section(lines, "NETS")
+    new_wires = []
+    rule_wires = []
+    for name, entry in entries_of(lines[start + 1:end]):
+        rule = net_rule(entry)
+        if name not in touched and rule is None:
+            continue
+        text = " ".join(line.strip() for line in entry).rstrip(";").rstrip()
+        match = re.search(r"\+ (?:ROUTED|FIXED|COVER)\b", text)
+        if not match:
+            continue
+        wiring = text[match.end():]
+        if name in touched:
+            new_wires.extend((name, layer, box) for layer, _, box in wire_boxes(wiring, widths, {}))
+        else:
+            layers = rules.get(rule, {})
+            rule_widths = {layer: width for layer, (width, _) in layers.items()}
+            rule_wires.extend((name, layer, box, layers[layer][1])
+                              for layer, tapered, box in wire_boxes(wiring, widths, rule_widths)
+                              if not tapered and layer in layers)
+
+    # A design read without either side would pass unseen
+    if not new_wires or not rule_wires:
+        print(f"b0_hold: FAIL {len(new_wires)} touched and {len(rule_wires)} rule wires read")
+        return 1
+
+    faults = {}
+    for name, layer, box in new_wires:
+        for rule_name, rule_layer, rule_box, spacing in rule_wires:
+            if layer != rule_layer:
+                continue
+            run_x = min(box[2], rule_box[2]) - max(box[0], rule_box[0])
+            run_y = min(box[3], rule_box[3]) - max(box[1], rule_box[1])
+            if run_x > 0 and run_y > 0:
+                gap, run = min(-run_x, -run_y), max(run_x, run_y)
+            elif run_x > 0:
+                gap, run = -run_y, run_x
+            elif run_y > 0:
+                gap, run = -run_x, run_y
+            else:
+                continue
+            if gap < spacing:
+                key = (name, rule_name, layer)
+                closest, length, _ = faults.get(key, (gap, 0, spacing))
+                faults[key] = (min(closest, gap), length + run, spacing)
+
+    for (name, rule_name, layer), (gap, run, spacing) in sorted(faults.items()):
+        print(f"b0_hold: FAIL {name} runs {run / units:.3f} um beside {rule_name} on {layer}, "
+              f"{gap} apart where its rule asks {spacing}")
+    if faults:
+        return 1
+    print(f"b0_hold: PASS, {len({wire[0] for wire in new_wires})} touched nets keep the spacing of "
+          f"{len({wire[0] for wire in rule_wires})} rule nets")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=["rounds", "held", "unwired", "splice"])
+    parser.add_argument("mode", choices=["rounds", "held", "unwired", "splice", "spacing"])
     parser.add_argument("--design", required=True, help="connected design (DEF)")
     parser.add_argument("--touched", required=True, help="touched nets")
-    parser.add_argument("--tech-lef", help="technology LEF, for the layer widths (held)")
+    parser.add_argument("--tech-lef", help="technology LEF, for the layer widths (held, spacing)")
     parser.add_argument("--macro-lef", nargs="*", default=[], help="macro LEFs, for their sizes (held)")
     parser.add_argument("--reach", type=float, default=3.0, help="um kept around each touched net (held)")
     parser.add_argument("--count", type=int, default=4, help="rounds (rounds)")
     parser.add_argument("--routed", help="routed held copy (DEF) (splice)")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", help="written design or folder (all but spacing)")
     arguments = parser.parse_args()
+    if arguments.out is None and arguments.mode != "spacing":
+        parser.error(f"{arguments.mode} needs --out")
     if arguments.mode == "rounds":
         return make_rounds(arguments)
     if arguments.mode == "held":
         return make_held(arguments)
     if arguments.mode == "unwired":
         return make_unwired(arguments)
+    if arguments.mode == "spacing":
+        return check_spacing(arguments)
     return splice(arguments)
 
 
