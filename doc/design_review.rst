@@ -47,11 +47,11 @@ R4     A raw tile with a header beat and a   Serious   The codes and the CRC sha
        separate CRC write needs 34 W beats             256-bit descriptor, so a raw tile     Model tests of payload length
        at eight lanes, a ratio of 1.0625.              needs 33 beats (1.031).               and descriptor layout.
 R5     The first B0 issue rule was           Serious   Only the older slot holds the         Message protocol model with
-       symmetric and applied after the                 younger slot's issue enable, and      the B0 rule. The B0 testbench
-       round-robin. Two passes on one                  enables gate each core's request      case (a core whose list starts
-       surface then wait on each other, or             before the round-robin, with the      with the older pass's end)
-       a core whose head is a younger-pass             older pass served first in A0 too.    comes with the B0 patch.
-       tile blocks the older pass on
+       symmetric and applied after the                 younger slot's issue enable, and      the B0 rule and an invariant
+       round-robin. Two passes on one                  enables gate each core's request      of the hold. The B0 testbench
+       surface then wait on each other, or             before the round-robin, with the      case (a core whose list starts
+       a core whose head is a younger-pass             older pass served first in A0 too.    with the older pass's end)
+       tile blocks the older pass on                                                         comes with the B0 patch.
        another core.
 R6     B0 has no place for its error flag.   Serious   A 32-byte fence record with flags     B0 testbench case (SLVERR on
        A 16-byte record is full, synthesis             bit 0, the ``axi_bresp`` register     one write while the tracker is

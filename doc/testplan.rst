@@ -296,7 +296,7 @@ patch, so the A0 bench under ``tb/`` stays as it is. The patch follows
 design. It also carries the B0 functions of the reference model and their
 tests, and the patched issue rule of the message model, in which the hold
 ends with the older fence's response rather than when the older slot
-frees.
+frees, with an invariant of the hold that faults 12 to 14 break.
 
 7.1 Checks
 ----------
@@ -410,7 +410,9 @@ the lists, which changes no output that the interface defines.
 The message model was run with the patched rule and three threads. It
 found no error in 1,483,423 states (5,127,380 rules fired, 51 s), against
 1,404,239 states with the hold ending when the older slot frees. With the
-symmetric rule (fault 4) it reports a deadlock.
+symmetric rule (fault 4) it reports a deadlock, and with the hold removed
+or released before the older fence's response (faults 12 to 14) the
+invariant of the hold fails.
 
 The same bench on the A0 RTL fails as it must. In ``issue_rule`` 14 reads
 go with W held and 15 after one tile, 37 younger tiles are requested
