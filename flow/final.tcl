@@ -30,6 +30,14 @@ write_spef $run_dir/9_final.spef
 read_spef -corner slow $run_dir/9_final.spef
 read_spef -corner fast $run_dir/9_final.spef
 
+# The port budgets' reference register is chosen at the registers' mean
+# arrival when the constraints are read, so they are read again on the
+# extracted wires. Chosen without them, it was another register than
+# sign-off's, and the stage passed response ports whose hold sign-off
+# failed by 3.8 ps.
+read_constraints
+set_propagated_clock [all_clocks]
+
 # ----------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------

@@ -39,6 +39,14 @@ set overflow [routed_overflow {
 puts "global route overflow: $overflow"
 
 estimate_parasitics -global_routing
+
+# The port budgets' reference register is chosen at the registers' mean
+# arrival when the constraints are read, so they are read again on the
+# routed estimates. Chosen without wires, it was another register than
+# sign-off's, and the response ports' hold went unrepaired (run 10).
+read_constraints
+set_propagated_clock [all_clocks]
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
