@@ -25,7 +25,7 @@ Each figure in this document names the run that made it, as numbered in
 ==========================  ===================================================
 Item                        Value
 ==========================  ===================================================
-Die                         269.5 x 136.9 um, 36,894 um2 (run 9), within the
+Die                         269.5 x 136.9 um, 36,894 um2 (run 10), within the
                             specification's 36,900 um2
 Signal routing              M1 to M7, all obstructed in the abstract
 M8                          VDD and VSS straps, horizontal, drawn as
@@ -34,16 +34,16 @@ M8                          VDD and VSS straps, horizontal, drawn as
 M9                          VDD and VSS straps, vertical, the block's supply
                             pins
 Signal pins                 M5 on the south edge, M4 on the west edge
-Setup and hold              +6.4 ps at SS and +2.9 ps at FF over both modes
-                            (run 9, sign-off)
-Power                       88.9 mW on the sustained workload (run 9, the
+Setup and hold              +27.1 ps at SS and +0.2 ps at FF over both modes
+                            (run 10, sign-off)
+Power                       88.9 mW on the sustained workload (run 10, the
                             sign-off command's power check with the
                             stand-in limits of section 6.3)
 ==========================  ===================================================
 
-Run 9 is not signed off. Its power and ir checks stand in for a fault of
+Run 10 is not signed off. Its power and ir checks stand in for a fault of
 the sign-off command (section 6.3), and the project's own figures miss the
-gpu_clk skew by 1.6 ps (section 2.2). Every other check of the sign-off
+gpu_clk skew by 1.5 ps (section 2.2). Every other check of the sign-off
 command passes on it.
 
 2 Clocks
@@ -77,26 +77,26 @@ Each clock has its own buffered tree inside the block, built from its pin.
 The SRAM clock pins are tapped about 60 ps ahead of the registers on
 purpose. The limits of *Oilbird-RSV specification*, section 2.1, are
 nominal delays at SS without derate at the flops' clock pins, and the
-figures measured on run 9's extracted final database are listed below.
+figures measured on run 10's extracted final database are listed below.
 
 ============================================  ============  ===================  ============================
-Figure                                        Limit         Run 9                Made by
+Figure                                        Limit         Run 10               Made by
 ============================================  ============  ===================  ============================
-gpu_clk insertion, min / mean / max           400 ps max    288 / 318 / 336 ps   ``make figures``
-gpu_clk skew                                  47 ps         48.6 ps, missed      ``make figures``
-gpu_clk skew over the 1,700 south port        30 ps         23.8 ps              ``make figures``
+gpu_clk insertion, min / mean / max           400 ps max    297 / 319 / 345 ps   ``make figures``
+gpu_clk skew                                  47 ps         48.5 ps, missed      ``make figures``
+gpu_clk skew over the 1,700 south port        30 ps         24.3 ps              ``make figures``
 registers
-SRAM clock pins ahead of the register mean    Target 60 ps  66.1 ps              ``make figures``
-ref_clk insertion, min / mean / max           400 ps max    165 / 174 / 181 ps   ``make figures``
-ref_clk skew                                  47 ps         16.2 ps              ``make figures``
-Mean of the gpu_clk port registers, SS                      318.5 ps             Sign-off, clocks
-Clock-pin slew at TT                          60 ps         47.4 ps              Sign-off, clocks
-gpu_clk port registers about their mean, SS   47 ps         Within 14.8 ps       Sign-off, clocks
+SRAM clock pins ahead of the register mean    Target 60 ps  64.8 ps              ``make figures``
+ref_clk insertion, min / mean / max           400 ps max    166 / 174 / 182 ps   ``make figures``
+ref_clk skew                                  47 ps         16.0 ps              ``make figures``
+Mean of the gpu_clk port registers, SS                      319.6 ps             Sign-off, clocks
+Clock-pin slew at TT                          60 ps         49.0 ps              Sign-off, clocks
+gpu_clk port registers about their mean, SS   47 ps         Within 23.6 ps       Sign-off, clocks
 ============================================  ============  ===================  ============================
 
 The buffer of the three far ref_clk sinks (the reset synchronizer and the
 counter's first reset flop) is fed from the tree net whose latency is
-nearest the register mean. The gpu_clk skew miss of run 9 is an open item
+nearest the register mean. The gpu_clk skew miss of run 10 is an open item
 of the block (the run's record, section 3), and the chip should plan with
 the insertion figures above.
 
@@ -360,9 +360,9 @@ and the bumps is outside it and is the chip's own. The figures on record
 are listed below.
 
 ====  =====  =================================  ======================================
-Rail  Limit  Run 9                              Bump map of the analysis
+Rail  Limit  Run 10                             Bump map of the analysis
 ====  =====  =================================  ======================================
-VDD   3%     0.83% (5.8 mV near ``bitmap[1]``)  Section 6.2
+VDD   3%     0.79% (5.5 mV at ``g_list[3]``)    Section 6.2
 VSS   3%     2.18% (15.3 mV at ``g_list[0]``)   Section 6.2
 ====  =====  =================================  ======================================
 
@@ -404,7 +404,7 @@ synchronizer. Each chain has one clock and one edge and is filled from one
 placement region. The chains are listed below.
 
 ==========  ================  =========================  ==================
-Chains      Clock and edge    Ports                      Length (run 9)
+Chains      Clock and edge    Ports                      Length (run 10)
 ==========  ================  =========================  ==================
 0 to 15     gpu_clk, rising   ``scan_in[i]`` to          1,109 to 1,110
                               ``scan_out[i]``            flops each
@@ -418,7 +418,7 @@ chain list that the flow writes when it stitches the chains
 length, number of inversions and flops in shift order, and the test
 program takes the polarity from it. Each scan port has a buffer at the
 pin. The shift simulation through all 17 chains (``make
-scan-shift``) passed on run 9's final database, and ``make b0-signoff``
+scan-shift``) passed on run 10's final database, and ``make b0-signoff``
 runs the same simulation on B0's.
 
 8 AXI write master
@@ -484,9 +484,10 @@ because the crossbar's next stepping doubles its burst and the driver
 drops a barrier. It adds no port, and its pins, pin order, outline, supply
 grid, bump map, port budgets and timing targets are those of A0. Both
 changes await the approval of the fabric team and a customer, and are
-specified in *Oilbird-RSV specification*, section 6. Run 9's B0, built
-from run 9's A0 database, meets setup with +6.4 ps at SS and hold with
-+2.4 ps at FF in both modes, and its clock figures are A0's.
+specified in *Oilbird-RSV specification*, section 6. Run 10's B0, built
+from run 10's A0 database, meets setup with +24.7 ps at SS and hold with
++0.4 ps at FF in both modes. Its clock figures are A0's, with ref_clk
+1 ps later.
 
 10.1 Changes at the ports
 -------------------------

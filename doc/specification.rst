@@ -491,13 +491,13 @@ M7 to M5 straps and vias           7 mV
 M4 to M1 vias and rails            11 mV
 =================================  ==========
 
-The measured drops on run 9 are given below.
+The measured drops on run 10 are given below.
 
 ======  ================  ==========================================
 Rail    Worst drop        Where
 ======  ================  ==========================================
-VDD     5.8 mV (0.83%)    An SLVT repeater of ``bitmap[1]``'s clock
-                          tap at (201.4, 108.3) um
+VDD     5.5 mV (0.79%)    ``g_list[3]``'s macro at (9.5, 112.1) um,
+                          in the tile-list column
 VSS     15.3 mV (2.18%)   ``g_list[0]``, the northernmost list, 25 um
                           west and 17 um north of the nearest VSS
                           bump

@@ -273,7 +273,10 @@ reset check on the patched synthesis, the design figures and the spare
 count. All passed except the design figures, which miss the gpu_clk
 skew as A0's do. B0's figures measure ref_clk's insertion 10 ps later
 than A0's (175 to 191 ps against 165 to 181 ps) with the same skew; the
-change rerouted no ref_clk net, and the cause was not looked into.
+change rerouted no ref_clk net, and the cause was not looked into
+during the run. It was found later (``release-1.1.rst``, section 7): two
+B0 wires beside ref_clk's port net at half its non-default rule's
+spacing.
 
 8 Hand-off and release runs
 ===========================

@@ -10,53 +10,54 @@ writes the pass's bitmap of written tiles and then its fence record. The
 block is flat (`oilbird_rsv`), in ASAP7, with 14 SRAM macros, for 943 ps
 at SS, 0.63 V, 100 C.
 
-![Routed oilbird_rsv of run 9: the staging and bitmap SRAMs along the north edge, the tile lists in the west column, the signal pins on the south and west edges](runs/pictures/final-small.png)
+![Routed oilbird_rsv of run 10: the staging and bitmap SRAMs along the north edge, the tile lists in the west column, the signal pins on the south and west edges](runs/pictures/final-small.png)
 
-The picture is `make picture-final`'s 64-colour copy of run 9's final
+The picture is `make picture-final`'s 64-colour copy of run 10's final
 layout of stepping A0.
 
-This is release 1.0. The design is not signed off: the sign-off command
-cannot run its power and ir checks on the specification's zero macro
-power for the 64x28 tile lists, and the gpu_clk skew misses the
-specification by 1.6 ps (see Status).
+This is release 1.1, which follows release 1.0 (run 9, `eedd4ca`). The
+design is not signed off: the sign-off command cannot run its power and
+ir checks on the specification's zero macro power for the 64x28 tile
+lists, and the gpu_clk skew misses the specification by 1.5 ps (see
+Status).
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-run 9 (`runs/release-run.rst`, `runs/index.rst`), which built both
+run 10 (`runs/release-1.1.rst`, `runs/index.rst`), which built both
 steppings in an empty build folder from a fresh clone. Its stages read
-the inputs of commit `36cfe90`, and `make signoff` at that commit ran
-both steppings' sign-off and the project's scripts, B0's with the
-pending list of `83b87c5`. The function figures (bench, coverage,
-mutants) are those of each stepping's sign-off run.
+the inputs of commit `e95fee3`, and `make signoff` at that commit ran
+both steppings' sign-off and the project's scripts as one command. The
+function figures (bench, coverage, mutants) are those of each stepping's
+sign-off run.
 
-| Target | Specification | A0 (run 9) | B0 (run 9) |
+| Target | Specification | A0 (run 10) | B0 (run 10) |
 |---|---|---|---|
-| gpu_clk setup at SS, 943 ps | WNS >= 0 at sign-off | +6.4 ps, every mode and corner met | +6.4 ps, every mode and corner met |
-| Hold | >= 0 at sign-off | +2.9 ps at FF, every mode and corner met | +2.4 ps at FF, every mode and corner met |
+| gpu_clk setup at SS, 943 ps | WNS >= 0 at sign-off | +27.1 ps, every mode and corner met | +24.7 ps, every mode and corner met |
+| Hold | >= 0 at sign-off | +0.2 ps at FF, every mode and corner met | +0.4 ps at FF, every mode and corner met |
 | Throughput, tile_cycles x lanes / 256 | at most 1.05 | tile_rate 1.0003 (64.02 cycles a tile, LANES = 4) | tile_rate 1.0003 (64.02 cycles a tile), with the two-slot read rule |
 | Throughput at LANES = 8 | at most 1.05 | 1.009 (32.29 cycles a tile), `make bench-lanes8` at `dd7f18d` | not run |
 | Cells | about 50,000 (estimate), limit 100,000 | 93,672 after synthesis (flat), the planned size | 93,574 for the patched RTL (the reference of equiv); no cell added to A0 |
 | Die area | at most 36,900 um2 | 36,894 um2 (269.514 x 136.890 um) | the same die |
-| SLVT share of cells | at most 32% | 10.25% after routing | 10.25% |
-| Utilization | 52% at the floorplan, at most 60% later | 51.71% at the floorplan, 56.59% after routing | 56.59%, as A0 |
+| SLVT share of cells | at most 32% | 10.27% after routing | 10.27% |
+| Utilization | 52% at the floorplan, at most 60% later | 51.71% at the floorplan, 56.39% after routing | 56.39%, as A0 |
 | Scan | 16 gpu_clk chains of equal length, one ref_clk chain | 16 x 1,109 to 1,110 flops, 1 x 130; shift passes on all 17 | the same chains; shift passes on all 17 |
 | Spare cells | 1.5% to 2.5% of cell area | 1.81% (2,128 cells, 304 flops) | 47 of them taken, 1,930 left (`runs/b0-spare-cells.txt`) |
-| Routing | no overflow, no marker, signals on M2 to M7 | overflow 0, no marker | no marker; 102 nets rerouted, no other wire changed |
+| Routing | no overflow, no marker, signals on M2 to M7 | overflow 0, no marker | no marker; 103 nets rerouted (102 touched by the change, one freed for a marker), no other wire changed, clock trunks' rule spacing kept |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 100% and 100%, one exclusion (12 runs) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
 | Four-state reset check | no unknown control output after reset | passes on the synthesized netlist | passes on the patched synthesis |
 | Power on the sustained workload | reported | 88.9 mW (command's own check, stand-in limits) | 88.9 mW (the same stand-in) |
-| Static IR drop | at most 3% a rail | VDD 0.83%, VSS 2.18% (command's own check, stand-in limits) | VDD 0.83%, VSS 2.18% (the same stand-in) |
+| Static IR drop | at most 3% a rail | VDD 0.79%, VSS 2.18% (command's own check, stand-in limits) | VDD 0.79%, VSS 2.18% (the same stand-in) |
 | DRC, LVS | clean | both pass | both pass |
 | Gate-level simulation | every run on both netlists | 20 of 20 | 24 of 24 |
 | Equivalence | final = synthesized netlist = RTL | equiv and rtl pass | equiv (B0 netlist against the patched synthesis) and rtl (against the patched RTL) pass |
-| Frozen layers (B0) | placement, base layers, pins, pin order, outline and clock tree as A0's | does not apply | frozen passes: 0 changes to placement, base layers, pins, pin order, outline, clock tree, V7 to M9 |
+| Frozen layers (B0) | placement, base layers, pins, pin order, outline and clock tree as A0's | does not apply | frozen passes: 0 changes to ports, placement, base layers, pins, pin order, outline, clock tree, V7 to M9 |
 | Spare and tie cells a change (B0) | at most 30 | does not apply | 26 (read rule), 21 (error flag) |
-| Clock tree | clock-pin slew at most 60 ps at TT, port registers in the skew window | slew 47.4 ps at TT, port registers within 14.8 ps at SS | slew 47.4 ps at TT, port registers within 14.8 ps at SS |
-| Clock skew (own script) | at most 47 ps, south port registers 30 ps | gpu_clk 48.6 ps, misses; south 23.8 ps; ref_clk 16.2 ps | gpu_clk 48.6 ps, misses; south 23.8 ps; ref_clk 16.2 ps |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL on two stale pending rows (removed since), power and ir open under tool rows; every other check passes | SIGNOFF OPEN: 27 passed, power and ir open under tool rows |
-| Release run (`--release`) | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, power and ir fail (no open row is admitted) | SIGNOFF FAIL: 28 passed, power and ir fail (no open row is admitted) |
+| Clock tree | clock-pin slew at most 60 ps at TT, port registers in the skew window | slew 49.0 ps at TT, port registers within 23.6 ps at SS | slew 49.0 ps at TT, port registers within 23.6 ps at SS |
+| Clock skew (own script) | at most 47 ps, south port registers 30 ps | gpu_clk 48.5 ps, misses; south 24.3 ps; ref_clk 16.0 ps | gpu_clk 48.5 ps, misses; south 24.3 ps; ref_clk 16.0 ps |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, power and ir open under tool rows | SIGNOFF OPEN: 27 passed, power and ir open under tool rows |
+| Release run (`--release`) | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, power and ir fail (no open row is admitted) | @@B0REL@@ |
 
 ## Status
 
@@ -76,20 +77,27 @@ The design is not signed off. Closed at this commit:
 - The flow from synthesis to GDS with a repair stage of flavour swaps on
   the routed database, the B0 metal-only stage from spare and tie cells,
   and the hand-off views of both steppings (`make handoff`).
-- Run 9 of A0 meets setup (+6.4 ps) and hold (+2.9 ps) in every mode and
-  corner, meets the clock-pin slew (47.4 ps at TT, run 7 missed it with
-  61.1 ps), routes with no marker, and passes drc, lvs, electrical, equiv,
-  rtl, gatesim, coverage, mutants and the goals.
-- Static IR drop within 3% on both rails (VDD 0.83%, VSS 2.18% on run 9)
+- Run 10 of A0 meets setup (+27.1 ps) and hold (+0.2 ps) in every mode
+  and corner, meets the clock-pin slew (49.0 ps at TT), routes with no
+  marker, and passes drc, lvs, electrical, equiv, rtl, gatesim, coverage,
+  mutants and the goals. Its sign-off gives SIGNOFF OPEN with 26 checks
+  passed and only power and ir open under tool rows.
+- Static IR drop within 3% on both rails (VDD 0.79%, VSS 2.18% on run 10)
   from the command's own ir check run by `make ir-standin`.
-- The south port registers' skew (23.8 ps against 30 ps) and ref_clk skew
-  (16.2 ps against 47 ps) on run 9.
-- Stepping B0 built on run 9's A0 database. Its sign-off gives SIGNOFF
+- The south port registers' skew (24.3 ps against 30 ps) and ref_clk skew
+  (16.0 ps against 47 ps) on run 10.
+- Stepping B0 built on run 10's A0 database. Its sign-off gives SIGNOFF
   OPEN with 27 checks passed and only power and ir open under tool rows,
   frozen finds no change to placement, base layers, pins, outline or
-  clock tree, 26 and 21 spare and tie cells serve the two changes, and
-  the IR stand-in, scan shift and reset check pass on it. Its function
-  checks run in CI.
+  clock tree, 26 and 21 spare and tie cells serve the two changes, the
+  rerouted wires keep the clock trunks' rule spacing (run 9's B0 did
+  not, which made its ref_clk sinks 10 ps late), and the IR stand-in, scan shift, reset check and spare count pass on it. Its
+  function checks run in CI.
+- The Murphi message model checks the B0 hold with an invariant that no
+  tile of the younger pass leaves its list while the older pass on its
+  surface waits for its fence's response. `make model` finds no error
+  (B0 model 1,483,423 states, A0 2,705,467), and the property fails with
+  the hold removed or released early (`make model-faults`).
 
 Open:
 - The power and ir checks of signoff 1.6d stop on the limits' 0.0 mW
@@ -100,25 +108,24 @@ Open:
   `make b0-signoff`). The analysis still takes about 2.9 mW for each
   64x28, the Liberty power, against the requirement's 1 mW, which is a
   property of the command's power model (specification, section 4.2).
-- gpu_clk skew 48.6 ps against 47 ps by `make figures` on run 9 (run 7:
-  56.5 ps), after two changes of the clock tree. Sign-off's own port-skew
-  window passes with 14.8 ps. Listed in `signoff/pending` under the
-  figures key, with the next step.
-- Run 9's sign-off run read the two clock-pin slew rows that it showed to
-  be mended, so its verdict is FAIL; the rows were removed at `58799a8`,
-  and no whole sign-off run of A0 has read the list without them except
-  the release run, whose verdict does not admit open rows.
-- B0 has to be built again on the A0 database that closes the gpu_clk
-  skew. B0's figures read its ref_clk insertion 10 ps later than A0's
-  with the same skew, and the cause was not looked into.
-- The Murphi message model checks the B0 hold with an invariant that no
-  tile of the younger pass leaves its list while the older pass on its
-  surface waits for its fence's response. `make model` finds no error
-  (B0 model 1,483,423 states, A0 2,705,467), and the property fails with
-  the hold removed or released early (`make model-faults`). The rule of
-  two free staging slots still has no property, because the model also
-  passes with one, so it rests on the B0 testbench runs (protocol model,
-  section 8).
+  The rows were tried again on run 9's final database at the start of
+  run 10, with the same message.
+- gpu_clk skew 48.5 ps against 47 ps by `make figures` on run 10 (run 9:
+  48.6 ps, run 7: 56.5 ps), after three changes of the clock tree, the
+  last the delay buffers between the clock gates and the tree. The group
+  means now lie within 19 ps, and the miss comes from the spread inside
+  the gated subtrees (35.6 ps under one staging entry's gate). Sign-off's
+  own port-skew window passes with 23.6 ps. Listed in `signoff/pending`
+  under the figures key.
+- Hold at FF has 0.2 ps of margin on A0 and 0.4 ps on B0, on a scan input
+  port into the first flop of chain 9.
+- `make signoff` ran twice in run 10: the first sign-off run failed hold
+  on six response-port endpoints, which the routing stages had timed
+  against another reference register than sign-off's; the fix (`e95fee3`)
+  sent the run back to global routing.
+- The rule of two free staging slots has no property in the message
+  model, because the model also passes with one, so it rests on the B0
+  testbench runs (protocol model, section 8).
 
 The block is flat, so no flat-timing script across levels is needed.
 
@@ -140,9 +147,9 @@ stepping B0 on its patched copy, the flow through global placement with
 the floorplan, scan and bump-point checks, and `signoff run --early` on the
 placed database.
 
-CI aims at 20 minutes. `.ci/run` took 19 min 17 s on a fresh clone of
-`83b87c5` with an empty HOME, all six steps passing, while a sign-off run
-of 6 threads ran beside it. An earlier dry run, of `89feb57` on an idle
+CI aims at 20 minutes. `.ci/run` took 19 min 0 s on a fresh clone of
+`e95fee3` with an empty HOME, all six steps passing, while a sign-off run
+of 8 threads ran beside it (19 min 17 s for `83b87c5`). An earlier dry run, of `89feb57` on an idle
 machine, took 16 min 10 s: synthesis, floorplan and grid took 2:42,
 global placement 12:05 and the early check 1:22, while the function
 checks of both steppings ran beside them one after the other, because
@@ -163,11 +170,12 @@ where a locked limit misstates the specification, the row starts with
 `limit:`.
 
 `make signoff` rebuilds every result from a clean checkout to GDS (about
-two and a half hours for A0, 1 h 20 min of it in detailed routing on 12
-threads), checks the bump points of the sign-off configuration against
+one hour for A0 in run 10 on an otherwise idle machine, half of it in
+detailed routing on 12 threads, and two and a half hours in run 9 on a
+busy one), checks the bump points of the sign-off configuration against
 the grid, runs the whole sign-off command and then the project's own
 scripts, and then does the same for stepping B0 (`make b0-signoff`),
-which it builds from A0's final database in about 35 minutes. It fails if
+which it builds from A0's final database in about 15 minutes. It fails if
 any step does, and runs outside CI.
 
 Other targets:
@@ -182,7 +190,7 @@ Other targets:
 | `make b0-final` | Stepping B0 from A0's final database, in `build/oilbird_rsv_b0/` |
 | `make b0-signoff` | B0's sign-off and the project's scripts on it |
 | `make b0-spare-list` | Writes `runs/b0-spare-cells.txt` from B0's database |
-| `make script-tests` | The spare count and the B0 splice check on bad inputs |
+| `make script-tests` | The spare count, the B0 splice check and the B0 rule-spacing check on bad inputs |
 | `make scan-shift` | Shift simulation through all 17 chains (`SCAN_STAGE` picks the database) |
 | `make xprop` | Four-state reset check of the control outputs (Icarus) |
 | `make figures` | Utilization, SLVT and spare share, chains, clock skew and insertion (`STAGE`) |
