@@ -329,7 +329,14 @@ gave:
 A release admits no open row, so power and ir fail there, and record
 passed against ``runs/signoff.csv`` as written by this run.
 
-@@B0REL@@
+B0's release run (``release-1.1/release_b0.txt``) took about 50 minutes:
+
+::
+
+    SIGNOFF FAIL oilbird_rsv_b0 (not signed off): 28 passed; failed: power,
+    ir; not applicable: antenna, rebuilt, levels, faults
+
+Every check but power and ir passed, frozen and record among them.
 
 9 Before and after
 ==================

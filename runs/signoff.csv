@@ -18,16 +18,16 @@ oilbird_rsv,wire_length_um,574189
 oilbird_rsv_b0,bench_lanes,4
 oilbird_rsv_b0,bench_raw_tile_cycles,64
 oilbird_rsv_b0,bench_tile_cycles,64.02
-oilbird_rsv_b0,cell_area_um2,14601.3
+oilbird_rsv_b0,cell_area_um2,14549.1
 oilbird_rsv_b0,core_area_um2,35156.8
 oilbird_rsv_b0,die_area_um2,36893.8
 oilbird_rsv_b0,excepted_endpoints,2384
 oilbird_rsv_b0,exceptions,12
-oilbird_rsv_b0,hold_slack_ns,0.002399
+oilbird_rsv_b0,hold_slack_ns,0.000428
 oilbird_rsv_b0,max_delays_ns,10.943
 oilbird_rsv_b0,period_ns,0.943
-oilbird_rsv_b0,setup_slack_ns,0.00638
+oilbird_rsv_b0,setup_slack_ns,0.024705
 oilbird_rsv_b0,synth_cells,93574
 oilbird_rsv_b0,tile_rate,1.00031
 oilbird_rsv_b0,timed_endpoints,73744
-oilbird_rsv_b0,wire_length_um,576484
+oilbird_rsv_b0,wire_length_um,575982

@@ -57,7 +57,7 @@ sign-off run.
 | Clock tree | clock-pin slew at most 60 ps at TT, port registers in the skew window | slew 49.0 ps at TT, port registers within 23.6 ps at SS | slew 49.0 ps at TT, port registers within 23.6 ps at SS |
 | Clock skew (own script) | at most 47 ps, south port registers 30 ps | gpu_clk 48.5 ps, misses; south 24.3 ps; ref_clk 16.0 ps | gpu_clk 48.5 ps, misses; south 24.3 ps; ref_clk 16.0 ps |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, power and ir open under tool rows | SIGNOFF OPEN: 27 passed, power and ir open under tool rows |
-| Release run (`--release`) | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, power and ir fail (no open row is admitted) | @@B0REL@@ |
+| Release run (`--release`) | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, power and ir fail (no open row is admitted) | SIGNOFF FAIL: 28 passed, power and ir fail (no open row is admitted) |
 
 ## Status
 
