@@ -91,8 +91,8 @@ repeated call was not needed in this run. Global route used 26.5% of the
 routing resource with no overflow on any layer
 (``release-1.1/congestion.txt``), and detailed routing reached zero
 markers in its seventh iteration (``release-1.1/detail_route.txt``). The
-stages ran about twice as fast as run 9's on the same settings and
-thread counts, with the machine otherwise idle.
+stages ran two to three times as fast as run 9's on the same settings
+and thread counts, and the cause was not looked into.
 
 3 Clock trees
 =============

@@ -170,9 +170,8 @@ where a locked limit misstates the specification, the row starts with
 `limit:`.
 
 `make signoff` rebuilds every result from a clean checkout to GDS (about
-one hour for A0 in run 10 on an otherwise idle machine, half of it in
-detailed routing on 12 threads, and two and a half hours in run 9 on a
-busy one), checks the bump points of the sign-off configuration against
+one hour for A0 in run 10, half of it in detailed routing on 12 threads,
+and two and a half hours in run 9 with the same settings), checks the bump points of the sign-off configuration against
 the grid, runs the whole sign-off command and then the project's own
 scripts, and then does the same for stepping B0 (`make b0-signoff`),
 which it builds from A0's final database in about 15 minutes. It fails if
