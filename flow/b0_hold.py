@@ -22,6 +22,11 @@ def read_names(path):
         return {line.split()[1] for line in source if line.startswith("net ")}
 
 
+def design_units(lines):
+    return int(next(re.search(r"UNITS DISTANCE MICRONS (\d+)", line).group(1)
+                    for line in lines if line.startswith("UNITS DISTANCE")))
+
+
 def section(lines, name):
     start = next(index for index, line in enumerate(lines) if line.startswith(f"{name} "))
     end = next(index for index, line in enumerate(lines) if line.startswith(f"END {name}"))
@@ -132,8 +137,10 @@ def make_rounds(arguments):
 # Held copy
 # ----------------------------------------------------------------------
 
-def layer_widths(path, units):
+# First WIDTH and plain SPACING (without RANGE or other terms) of each layer
+def layer_rules(path, units):
     widths = {}
+    spacings = {}
     layer = None
     with open(path) as source:
         for line in source:
@@ -142,25 +149,11 @@ def layer_widths(path, units):
                 layer = words[1]
             elif words[:1] == ["WIDTH"] and layer and layer not in widths:
                 widths[layer] = round(float(words[1]) * units)
-            elif words[:1] == ["END"] and layer and words[1:2] == [layer]:
-                layer = None
-    return widths
-
-
-# The plain SPACING statement of each layer, without RANGE or other terms
-def layer_spacings(path, units):
-    spacings = {}
-    layer = None
-    with open(path) as source:
-        for line in source:
-            words = line.split()
-            if words[:1] == ["LAYER"] and len(words) == 2:
-                layer = words[1]
             elif words[:1] == ["SPACING"] and words[2:3] == [";"] and layer and layer not in spacings:
                 spacings[layer] = round(float(words[1]) * units)
             elif words[:1] == ["END"] and layer and words[1:2] == [layer]:
                 layer = None
-    return spacings
+    return widths, spacings
 
 
 # Width and spacing of each layer of each rule in NONDEFAULTRULES
@@ -257,9 +250,8 @@ def make_held(arguments):
     with open(arguments.design) as source:
         lines = source.readlines()
     touched = read_names(arguments.touched)
-    units = int(next(re.search(r"UNITS DISTANCE MICRONS (\d+)", line).group(1)
-                     for line in lines if line.startswith("UNITS DISTANCE")))
-    widths = layer_widths(arguments.tech_lef, units)
+    units = design_units(lines)
+    widths, spacings = layer_rules(arguments.tech_lef, units)
     reach = int(arguments.reach * units)
 
     # Special wiring carries no rule, so a held net's rule spacing beyond
@@ -268,7 +260,6 @@ def make_held(arguments):
     # which run at the default rule near pins, keep their width. From M4 up
     # the wider shape falls under the LEF's wide-wire spacing (72 nm), so
     # the second track each side stays free as well.
-    spacings = layer_spacings(arguments.tech_lef, units)
     widened = {}
     for rule, layers in nondefault_rules(lines).items():
         widened[rule] = {layer: width + 2 * (spacing - spacings[layer])
@@ -492,9 +483,8 @@ def check_spacing(arguments):
     with open(arguments.design) as source:
         lines = source.readlines()
     touched = read_names(arguments.touched)
-    units = int(next(re.search(r"UNITS DISTANCE MICRONS (\d+)", line).group(1)
-                     for line in lines if line.startswith("UNITS DISTANCE")))
-    widths = layer_widths(arguments.tech_lef, units)
+    units = design_units(lines)
+    widths, _ = layer_rules(arguments.tech_lef, units)
     rules = nondefault_rules(lines)
 
     start, end = section(lines, "NETS")

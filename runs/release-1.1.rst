@@ -378,3 +378,9 @@ is +0.2 ps, on a scan input port that the repair stage read at +0.4 ps.
   section 4, and the second went on from ``7_grt``.
 - ``make rtl-lockstep``, ``make check-floorplan`` and ``make
   bench-lanes8`` were not run on this run.
+- After the run, ``flow/b0_hold.py`` reads each layer's width and
+  spacing in one pass and its design units in one place. Its held copies
+  of two of run 10's B0 strips came out byte for byte the same, and the
+  spacing check gave the same verdicts on run 9's and run 10's B0, but
+  the change alters B0's stage hashes, so a rebuild at a later commit
+  makes B0 again.
