@@ -58,7 +58,6 @@ signoff: $(RUN_DIR)/9_final.gds
 	@failed=""; \
 	$(CHECK_BUMPS) || failed="$$failed bump-sources"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/oilbird_rsv || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory ir-standin || failed="$$failed ir-standin"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=9_final || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
 	$(MAKE) --no-print-directory figures STAGE=9_final || failed="$$failed figures"; \

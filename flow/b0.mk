@@ -161,8 +161,6 @@ b0-signoff: $(B0_RUN_DIR)/9_final.gds
 		--check $(B0_CONFIG) || failed="$$failed bump-sources"; \
 	signoff run $(B0_CONFIG) -D tree=$(B0_TREE) -j $(THREADS) $(SIGNOFF_ARGS) \
 		--out $(BUILD)/signoff/oilbird_rsv_b0 || failed="$$failed signoff"; \
-	python3 scripts/ir_standin.py --config $(B0_CONFIG) -D tree=$(B0_TREE) \
-		--out $(BUILD)/signoff/ir_standin_b0 --threads $(THREADS) || failed="$$failed ir-standin"; \
 	python3 scripts/scan_shift_sim.py --odb $(B0_RUN_DIR)/9_final.odb --chains $(RUN_DIR)/scan_chains.txt \
 		--models $(MACRO_MODELS) --out $(B0_CHECK_DIR)/scan_shift --threads $(THREADS) || failed="$$failed scan-shift"; \
 	python3 scripts/xprop_check.py --netlist $(B0_NETLIST) --models $(MACRO_MODELS) \

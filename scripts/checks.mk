@@ -6,7 +6,7 @@
 CHECK_DIR    := $(BUILD)/checks
 MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
 
-.PHONY: scan-shift xprop rtl-lockstep figures ir-standin
+.PHONY: scan-shift xprop rtl-lockstep figures
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
@@ -62,14 +62,3 @@ figures:
 		$(if $(STAGE),--stage $(STAGE)) \
 		--work    $(BUILD)/figures \
 		--threads $(FIGURES_THREADS)
-
-# ----------------------------------------------------------------------
-# Power and static IR drop at the limits' macro power
-# ----------------------------------------------------------------------
-
-# Stands in for sign-off's power and ir checks, which stop on a macro power of zero
-ir-standin: $(RUN_DIR)/9_final.gds
-	python3 scripts/ir_standin.py \
-		--config  $(SIGNOFF_CONFIG) \
-		--out     $(BUILD)/signoff/ir_standin \
-		--threads $(THREADS)
