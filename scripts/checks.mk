@@ -6,7 +6,7 @@
 CHECK_DIR    := $(BUILD)/checks
 MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
 
-.PHONY: scan-shift xprop rtl-lockstep figures
+.PHONY: scan-shift xprop rtl-lockstep figures input-drivers
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
@@ -62,3 +62,11 @@ figures:
 		$(if $(STAGE),--stage $(STAGE)) \
 		--work    $(BUILD)/figures \
 		--threads $(FIGURES_THREADS)
+
+# ----------------------------------------------------------------------
+# Drivers of cell inputs
+# ----------------------------------------------------------------------
+
+# STAGE picks the database; the final one is the default
+input-drivers: $(RUN_DIR)/$(or $(STAGE),9_final).odb
+	INPUT_DRIVERS_ODB=$< $(OPENROAD) flow/input_drivers.tcl
