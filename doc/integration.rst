@@ -25,7 +25,7 @@ Each figure in this document names the run that made it, as numbered in
 ==========================  ===================================================
 Item                        Value
 ==========================  ===================================================
-Die                         269.5 x 136.9 um, 36,894 um2 (run 10), within the
+Die                         269.5 x 136.9 um, 36,894 um2 (run 11), within the
                             specification's 36,900 um2
 Signal routing              M1 to M7, all obstructed in the abstract
 M8                          VDD and VSS straps, horizontal, drawn as
@@ -35,16 +35,14 @@ M9                          VDD and VSS straps, vertical, the block's supply
                             pins
 Signal pins                 M5 on the south edge, M4 on the west edge
 Setup and hold              +27.1 ps at SS and +0.2 ps at FF over both modes
-                            (run 10, sign-off)
-Power                       88.9 mW on the sustained workload (run 10, the
-                            sign-off command's power check with the
-                            stand-in limits of section 6.3)
+                            (run 11, sign-off)
+Power                       88.85 mW on the sustained workload (run 11, the
+                            sign-off command's power check)
 ==========================  ===================================================
 
-Run 10 is not signed off. Its power and ir checks stand in for a fault of
-the sign-off command (section 6.3), and the project's own figures miss the
-gpu_clk skew by 1.5 ps (section 2.2). Every other check of the sign-off
-command passes on it.
+Run 11 is not signed off, although the sign-off command passes on it,
+because the project's own figures miss the gpu_clk skew by 1.5 ps
+(section 2.2).
 
 2 Clocks
 ========
@@ -77,10 +75,10 @@ Each clock has its own buffered tree inside the block, built from its pin.
 The SRAM clock pins are tapped about 60 ps ahead of the registers on
 purpose. The limits of *Oilbird-RSV specification*, section 2.1, are
 nominal delays at SS without derate at the flops' clock pins, and the
-figures measured on run 10's extracted final database are listed below.
+figures measured on run 11's extracted final database are listed below.
 
 ============================================  ============  ===================  ============================
-Figure                                        Limit         Run 10               Made by
+Figure                                        Limit         Run 11               Made by
 ============================================  ============  ===================  ============================
 gpu_clk insertion, min / mean / max           400 ps max    297 / 319 / 345 ps   ``make figures``
 gpu_clk skew                                  47 ps         48.5 ps, missed      ``make figures``
@@ -96,7 +94,7 @@ gpu_clk port registers about their mean, SS   47 ps         Within 23.6 ps      
 
 The buffer of the three far ref_clk sinks (the reset synchronizer and the
 counter's first reset flop) is fed from the tree net whose latency is
-nearest the register mean. The gpu_clk skew miss of run 10 is an open item
+nearest the register mean. The gpu_clk skew miss of run 11 is an open item
 of the block (the run's record, section 3), and the chip should plan with
 the insertion figures above.
 
@@ -360,17 +358,17 @@ and the bumps is outside it and is the chip's own. The figures on record
 are listed below.
 
 ====  =====  =================================  ======================================
-Rail  Limit  Run 10                             Bump map of the analysis
+Rail  Limit  Run 11                             Bump map of the analysis
 ====  =====  =================================  ======================================
 VDD   3%     0.79% (5.5 mV at ``g_list[3]``)    Section 6.2
 VSS   3%     2.18% (15.3 mV at ``g_list[0]``)   Section 6.2
 ====  =====  =================================  ======================================
 
-The sign-off command of this project, signoff 1.6d, refuses the limits'
-0 mW for the 64x28 tile lists in its power and ir checks. The figures
-above come from the command's own checks run by ``make ir-standin`` with
-0.001 mW in its place. The analysis takes each list's Liberty power,
-about 2.9 mW at the workload, where the requirement takes 1 mW.
+The figures are the sign-off command's own power and ir checks on run
+11's final database. The analysis takes 4.1 mW for each 256x128 macro,
+its Liberty power at the workload and the 1.15 mW of the limits, and the
+Liberty power alone, 2.98 mW, for each 64x28 tile list, where the
+requirement takes 1 mW.
 
 7 Test mode and scan
 ====================
@@ -404,7 +402,7 @@ synchronizer. Each chain has one clock and one edge and is filled from one
 placement region. The chains are listed below.
 
 ==========  ================  =========================  ==================
-Chains      Clock and edge    Ports                      Length (run 10)
+Chains      Clock and edge    Ports                      Length (run 11)
 ==========  ================  =========================  ==================
 0 to 15     gpu_clk, rising   ``scan_in[i]`` to          1,109 to 1,110
                               ``scan_out[i]``            flops each
@@ -418,7 +416,7 @@ chain list that the flow writes when it stitches the chains
 length, number of inversions and flops in shift order, and the test
 program takes the polarity from it. Each scan port has a buffer at the
 pin. The shift simulation through all 17 chains (``make
-scan-shift``) passed on run 10's final database, and ``make b0-signoff``
+scan-shift``) passed on run 11's final database, and ``make b0-signoff``
 runs the same simulation on B0's.
 
 8 AXI write master
@@ -484,8 +482,8 @@ because the crossbar's next stepping doubles its burst and the driver
 drops a barrier. It adds no port, and its pins, pin order, outline, supply
 grid, bump map, port budgets and timing targets are those of A0. Both
 changes await the approval of the fabric team and a customer, and are
-specified in *Oilbird-RSV specification*, section 6. Run 10's B0, built
-from run 10's A0 database, meets setup with +24.7 ps at SS and hold with
+specified in *Oilbird-RSV specification*, section 6. Run 11's B0, built
+from run 11's A0 database, meets setup with +24.7 ps at SS and hold with
 +0.4 ps at FF in both modes. Its clock figures are A0's, with ref_clk
 1 ps later.
 

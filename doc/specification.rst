@@ -449,13 +449,13 @@ close straps.
 The limit is 3% of the supply on each rail (21 mV at the typical corner's
 0.70 V), analysed at the power of the sustained workload. The requirement
 takes 4 mW for each 256x128 macro and 1 mW for each 64x28. The sign-off
-analysis adds the limits' macro power (1.15 mW and 0 mW) to each macro's
-own Liberty power at the workload, so it takes about 4.0 mW for each
-256x128 macro and 2.9 mW for each 64x28. The excess of about 1.9 mW on
-each tile list is a property of the command's power model, which cannot
-take less than a macro's Liberty power, and whose clock-pin energy alone
-(1.345 pJ an edge) draws 2.85 mW at 943 ps. The grid is built to meet
-the limit with it. The block is one level, so the whole limit is spent
+analysis adds the limits' macro power of 1.15 mW to each 256x128 macro's
+own Liberty power at the workload (2.98 mW), so it takes 4.1 mW for each.
+The 64x28 is not listed there, so the analysis takes its Liberty power
+alone, 2.98 mW, which errs on the safe side by about 2 mW a tile list.
+The Liberty power of both macros is mostly their clock-pin energy
+(1.345 pJ an edge, 2.85 mW at 943 ps). The grid is built to meet
+the limit at these figures. The block is one level, so the whole limit is spent
 inside it, from the bumps down to the cell pins.
 
 The bump map below is a requirement on the package. Each bump's pad lands
@@ -491,7 +491,7 @@ M7 to M5 straps and vias           7 mV
 M4 to M1 vias and rails            11 mV
 =================================  ==========
 
-The measured drops on run 10 are given below.
+The drops measured by the sign-off command on run 11 are given below.
 
 ======  ================  ==========================================
 Rail    Worst drop        Where

@@ -33,6 +33,8 @@ Run  Commit      LANES   Stage reached  WNS (ps)  TNS    Hold  Overflow  DRC    
 9    83b87c5     4       B0 9_final     +6.4      0      +2.4  --        0      --          --          release-run.rst
 10   e95fee3     4       9_final        +27.1     0      +0.2  0         0      13,537      14,549      release-1.1.rst
 10   e95fee3     4       B0 9_final     +24.7     0      +0.4  --        0      --          --          release-1.1.rst
+11   6127380     4       9_final        +27.1     0      +0.2  0         0      13,537      14,549      release-1.2.rst
+11   6127380     4       B0 9_final     +24.7     0      +0.4  --        0      --          --          release-1.2.rst
 ===  ==========  ======  =============  ========  =====  ====  ========  =====  ==========  ==========  =====================
 
 A dash means the stage that gives the figure was not reached, or, for
@@ -56,4 +58,6 @@ hold and routing markers; A0's final area is the command's
 ``cell_area_um2`` and its placed area the design area of its placement
 report (22,795 um2) less the macros and taps, as for run 4. Its B0 row
 names the commit of B0's sign-off. Run 10 gives the same figures as run 9,
-from the sign-off runs of its second ``make signoff``.
+from the sign-off runs of its second ``make signoff``. Run 11 gives the same
+figures as run 10, from its one ``make signoff``, whose databases are
+byte-identical to run 10's.

@@ -10,6 +10,7 @@ oilbird_rsv,exceptions,12
 oilbird_rsv,hold_slack_ns,0.000221
 oilbird_rsv,max_delays_ns,10.943
 oilbird_rsv,period_ns,0.943
+oilbird_rsv,power_mw,88.8494
 oilbird_rsv,setup_slack_ns,0.027062
 oilbird_rsv,synth_cells,93672
 oilbird_rsv,tile_rate,1.00031
@@ -26,6 +27,7 @@ oilbird_rsv_b0,exceptions,12
 oilbird_rsv_b0,hold_slack_ns,0.000428
 oilbird_rsv_b0,max_delays_ns,10.943
 oilbird_rsv_b0,period_ns,0.943
+oilbird_rsv_b0,power_mw,88.8546
 oilbird_rsv_b0,setup_slack_ns,0.024705
 oilbird_rsv_b0,synth_cells,93574
 oilbird_rsv_b0,tile_rate,1.00031

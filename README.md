@@ -10,28 +10,29 @@ writes the pass's bitmap of written tiles and then its fence record. The
 block is flat (`oilbird_rsv`), in ASAP7, with 14 SRAM macros, for 943 ps
 at SS, 0.63 V, 100 C.
 
-![Routed oilbird_rsv of run 10: the staging and bitmap SRAMs along the north edge, the tile lists in the west column, the signal pins on the south and west edges](runs/pictures/final-small.png)
+![Routed oilbird_rsv of run 10, rebuilt unchanged by run 11: the staging and bitmap SRAMs along the north edge, the tile lists in the west column, the signal pins on the south and west edges](runs/pictures/final-small.png)
 
 The picture is `make picture-final`'s 64-colour copy of run 10's final
-layout of stepping A0.
+layout of stepping A0, whose layout run 11 rebuilt byte for byte.
 
-This is release 1.1, which follows release 1.0 (run 9, `eedd4ca`). The
-design is not signed off: the sign-off command cannot run its power and
-ir checks on the specification's zero macro power for the 64x28 tile
-lists, and the gpu_clk skew misses the specification by 1.5 ps (see
-Status).
+This is release 1.2, which follows release 1.1 (run 10) and release 1.0
+(run 9, `eedd4ca`). The sign-off command gives SIGNOFF PASS on both
+steppings, in their sign-off and release runs. The design is not signed
+off, because the project's own figures miss the specification's gpu_clk
+skew by 1.5 ps (see Status).
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-run 10 (`runs/release-1.1.rst`, `runs/index.rst`), which built both
-steppings in an empty build folder from a fresh clone. Its stages read
-the inputs of commit `e95fee3`, and `make signoff` at that commit ran
-both steppings' sign-off and the project's scripts as one command. The
+run 11 (`runs/release-1.2.rst`, `runs/index.rst`), which built both
+steppings in an empty build folder from a fresh clone of commit
+`6127380`, where one `make signoff` ran both steppings' sign-off and the
+project's scripts. Its databases are byte-identical to run 10's, whose
+stages read the same inputs. The
 function figures (bench, coverage, mutants) are those of each stepping's
 sign-off run.
 
-| Target | Specification | A0 (run 10) | B0 (run 10) |
+| Target | Specification | A0 (run 11) | B0 (run 11) |
 |---|---|---|---|
 | gpu_clk setup at SS, 943 ps | WNS >= 0 at sign-off | +27.1 ps, every mode and corner met | +24.7 ps, every mode and corner met |
 | Hold | >= 0 at sign-off | +0.2 ps at FF, every mode and corner met | +0.4 ps at FF, every mode and corner met |
@@ -47,8 +48,8 @@ sign-off run.
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 100% and 100%, one exclusion (12 runs) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
 | Four-state reset check | no unknown control output after reset | passes on the synthesized netlist | passes on the patched synthesis |
-| Power on the sustained workload | reported | 88.9 mW (command's own check, stand-in limits) | 88.9 mW (the same stand-in) |
-| Static IR drop | at most 3% a rail | VDD 0.79%, VSS 2.18% (command's own check, stand-in limits) | VDD 0.79%, VSS 2.18% (the same stand-in) |
+| Power on the sustained workload | reported | 88.85 mW | 88.85 mW |
+| Static IR drop | at most 3% a rail | VDD 0.79%, VSS 2.18% | VDD 0.79%, VSS 2.18% |
 | DRC, LVS | clean | both pass | both pass |
 | Gate-level simulation | every run on both netlists | 20 of 20 | 24 of 24 |
 | Equivalence | final = synthesized netlist = RTL | equiv and rtl pass | equiv (B0 netlist against the patched synthesis) and rtl (against the patched RTL) pass |
@@ -56,8 +57,8 @@ sign-off run.
 | Spare and tie cells a change (B0) | at most 30 | does not apply | 26 (read rule), 21 (error flag) |
 | Clock tree | clock-pin slew at most 60 ps at TT, port registers in the skew window | slew 49.0 ps at TT, port registers within 23.6 ps at SS | slew 49.0 ps at TT, port registers within 23.6 ps at SS |
 | Clock skew (own script) | at most 47 ps, south port registers 30 ps | gpu_clk 48.5 ps, misses; south 24.3 ps; ref_clk 16.0 ps | gpu_clk 48.5 ps, misses; south 24.3 ps; ref_clk 16.0 ps |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, power and ir open under tool rows | SIGNOFF OPEN: 27 passed, power and ir open under tool rows |
-| Release run (`--release`) | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, power and ir fail (no open row is admitted) | SIGNOFF FAIL: 28 passed, power and ir fail (no open row is admitted) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 passed | SIGNOFF PASS: 29 passed |
+| Release run (`--release`) | SIGNOFF PASS | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 30 passed |
 
 ## Status
 
@@ -72,45 +73,42 @@ The design is not signed off. Closed at this commit:
   one change after freeze (`3d2d00f`): the fence's W beat leaves within 6
   cycles of the bitmap's last response, as its AW does, and the testbench
   times both. LANES = 4, with LANES = 8 also passing the bench.
-- Top-level testbench of ten runs: 100% of lines and branches, mutants
+- Top-level testbench of ten runs, under the sign-off command's lock
+  check: 100% of lines and branches, mutants
   26 of 30 and 18 of 20 in control logic.
 - The flow from synthesis to GDS with a repair stage of flavour swaps on
   the routed database, the B0 metal-only stage from spare and tie cells,
   and the hand-off views of both steppings (`make handoff`).
-- Run 10 of A0 meets setup (+27.1 ps) and hold (+0.2 ps) in every mode
+- Run 11 of A0 meets setup (+27.1 ps) and hold (+0.2 ps) in every mode
   and corner, meets the clock-pin slew (49.0 ps at TT), routes with no
   marker, and passes drc, lvs, electrical, equiv, rtl, gatesim, coverage,
-  mutants and the goals. Its sign-off gives SIGNOFF OPEN with 26 checks
-  passed and only power and ir open under tool rows.
-- Static IR drop within 3% on both rails (VDD 0.79%, VSS 2.18% on run 10)
-  from the command's own ir check run by `make ir-standin`.
+  mutants, power, ir and the goals. Its sign-off gives SIGNOFF PASS with
+  28 checks passed, and its release run SIGNOFF PASS with 29.
+- Power on the sustained workload 88.85 mW, and static IR drop within 3%
+  on both rails (VDD 0.79%, VSS 2.18%), from the sign-off command's own
+  power and ir checks on run 11. The analysis takes 4.1 mW for each
+  256x128 macro and each 64x28 list's Liberty power (2.98 mW, against
+  the requirement's 1 mW), as section 4.2 of the specification says.
 - The south port registers' skew (24.3 ps against 30 ps) and ref_clk skew
-  (16.0 ps against 47 ps) on run 10.
-- Stepping B0 built on run 10's A0 database. Its sign-off gives SIGNOFF
-  OPEN with 27 checks passed and only power and ir open under tool rows,
-  frozen finds no change to placement, base layers, pins, outline or
-  clock tree, 26 and 21 spare and tie cells serve the two changes, the
-  rerouted wires keep the clock trunks' rule spacing (run 9's B0 did
-  not, which made its ref_clk sinks 10 ps late), and the IR stand-in, scan shift, reset check and spare count pass on it. Its
-  function checks run in CI.
+  (16.0 ps against 47 ps) on run 11.
+- Stepping B0 built on run 11's A0 database. Its sign-off gives SIGNOFF
+  PASS with 29 checks passed, frozen finds no change to placement, base
+  layers, pins, outline or clock tree, 26 and 21 spare and tie cells
+  serve the two changes, the rerouted wires keep the clock trunks' rule
+  spacing, and scan shift, the reset check and spare count pass on it.
+  Its function checks run in CI.
 - The Murphi message model checks the B0 hold with an invariant that no
   tile of the younger pass leaves its list while the older pass on its
   surface waits for its fence's response. `make model` finds no error
   (B0 model 1,483,423 states, A0 2,705,467), and the property fails with
   the hold removed or released early (`make model-faults`).
+- No cell input is left undriven in either stepping's final database
+  (`make input-drivers`), although synthesis warns of undriven read
+  multiplexer wires for the staging slots' unused indices 14 and 15
+  (run 11's record, section 7).
 
 Open:
-- The power and ir checks of signoff 1.6d stop on the limits' 0.0 mW
-  macro power for the 64x28 lists ("must be a macro of the layout, with a
-  power above zero"), for both steppings. Their rows start with `tool:`,
-  and the IR stand-in, which runs the command's own power and ir checks
-  with 0.001 mW in its place, stands in (`make ir-standin`, and within
-  `make b0-signoff`). The analysis still takes about 2.9 mW for each
-  64x28, the Liberty power, against the requirement's 1 mW, which is a
-  property of the command's power model (specification, section 4.2).
-  The rows were tried again on run 9's final database at the start of
-  run 10, with the same message.
-- gpu_clk skew 48.5 ps against 47 ps by `make figures` on run 10 (run 9:
+- gpu_clk skew 48.5 ps against 47 ps by `make figures` on run 11 (run 9:
   48.6 ps, run 7: 56.5 ps), after three changes of the clock tree, the
   last the delay buffers between the clock gates and the tree. The group
   means now lie within 19 ps, and the miss comes from the spread inside
@@ -119,13 +117,13 @@ Open:
   under the figures key.
 - Hold at FF has 0.2 ps of margin on A0 and 0.4 ps on B0, on a scan input
   port into the first flop of chain 9.
-- `make signoff` ran twice in run 10: the first sign-off run failed hold
-  on six response-port endpoints, which the routing stages had timed
-  against another reference register than sign-off's; the fix (`e95fee3`)
-  sent the run back to global routing.
+- Hold repair leaves 7,420 hold buffers (about 5% of the cell area), not
+  yet counted by the class of path that needs them.
 - The rule of two free staging slots has no property in the message
   model, because the model also passes with one, so it rests on the B0
   testbench runs (protocol model, section 8).
+- `make handoff` was not run on run 11; its views come from run 10,
+  whose databases are identical.
 
 The block is flat, so no flat-timing script across levels is needed.
 
@@ -169,9 +167,9 @@ row starts with `tool:` and names the project's own check that stands in;
 where a locked limit misstates the specification, the row starts with
 `limit:`.
 
-`make signoff` rebuilds every result from a clean checkout to GDS (about
-one hour for A0 in run 10, half of it in detailed routing on 12 threads,
-and two and a half hours in run 9 with the same settings), checks the bump points of the sign-off configuration against
+`make signoff` rebuilds every result from a clean checkout to GDS (one
+to one and a half hours for A0 in runs 10 and 11, half or more of it in
+detailed routing on 12 threads), checks the bump points of the sign-off configuration against
 the grid, runs the whole sign-off command and then the project's own
 scripts, and then does the same for stepping B0 (`make b0-signoff`),
 which it builds from A0's final database in about 15 minutes. It fails if
@@ -193,6 +191,7 @@ Other targets:
 | `make scan-shift` | Shift simulation through all 17 chains (`SCAN_STAGE` picks the database) |
 | `make xprop` | Four-state reset check of the control outputs (Icarus) |
 | `make figures` | Utilization, SLVT and spare share, chains, clock skew and insertion (`STAGE`) |
+| `make input-drivers` | Loaded nets without a driver and cell inputs on no net (`STAGE`, the final database by default) |
 | `make rtl-lockstep` | Gate-by-gate lockstep of the tile lists and write master against the RTL |
 
 `build/` is a link to a folder outside the checkout. Each stage is redone
