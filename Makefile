@@ -38,10 +38,12 @@ ci-function:
 ci-early: $(RUN_DIR)/4_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/4_gpl.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
 
-# The B0 scripts' own checks, each on a bad input that it must refuse
+# The project's own scripts, each on a bad input that it must refuse
 script-tests:
 	@! python3 scripts/spare_count.py tests/cases/spare_count_over_limit.tsv \
 		|| { echo "spare_count.py passed a change over its limit"; exit 1; }
+	@python3 scripts/hold_buffers.py $(BUILD)/none.odb --power tests/cases/hold_buffers_short_row.tsv \
+		| grep -q "FAIL .*unparsed line" || { echo "hold_buffers.py read a power row without its total"; exit 1; }
 	python3 tests/b0_splice_unwired.py
 	python3 tests/b0_rule_spacing.py
 

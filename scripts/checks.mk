@@ -6,7 +6,7 @@
 CHECK_DIR    := $(BUILD)/checks
 MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
 
-.PHONY: scan-shift xprop rtl-lockstep figures input-drivers
+.PHONY: scan-shift xprop rtl-lockstep figures input-drivers hold-buffers
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
@@ -70,3 +70,18 @@ figures:
 # STAGE picks the database; the final one is the default
 input-drivers: $(RUN_DIR)/$(or $(STAGE),9_final).odb
 	INPUT_DRIVERS_ODB=$< $(OPENROAD) flow/input_drivers.tcl
+
+# ----------------------------------------------------------------------
+# Hold buffers by endpoint class
+# ----------------------------------------------------------------------
+
+# The final database is timed on the sign-off run's FF parasitics, with
+# its power table; an earlier stage (HOLD_STAGE=6_cts) on placement estimates
+HOLD_STAGE  ?= 9_final
+SIGNOFF_OUT := $(BUILD)/signoff/oilbird_rsv
+
+hold-buffers: $(RUN_DIR)/$(HOLD_STAGE).odb
+	python3 scripts/hold_buffers.py $< \
+		$(if $(filter 9_final,$(HOLD_STAGE)),--spef $(SIGNOFF_OUT)/parasitics/FF.spef \
+			--power $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json) \
+		--work $(CHECK_DIR)/hold_buffers/$(HOLD_STAGE) --threads $(THREADS)
