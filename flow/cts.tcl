@@ -566,6 +566,13 @@ foreach tap $remote_taps {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
+# Scan chains by clock arrival
+# ----------------------------------------------------------------------
+
+source $flow_dir/scan_order.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------
 

@@ -51,7 +51,7 @@ GPL_INPUTS       := $(COMMON_INPUTS) flow/global_place.tcl flow/spares.tcl \
                     $(wildcard flow/scan_stitch.tcl)
 PLACE_INPUTS     := $(COMMON_INPUTS) flow/place.tcl
 ROUTE_COMMON     := $(COMMON_INPUTS) flow/route_settings.tcl flow/route_load.tcl
-CTS_INPUTS       := $(ROUTE_COMMON) flow/cts.tcl
+CTS_INPUTS       := $(ROUTE_COMMON) flow/cts.tcl flow/scan_order.tcl
 GRT_INPUTS       := $(ROUTE_COMMON) flow/global_route.tcl
 DRT_INPUTS       := $(ROUTE_COMMON) flow/detail_route.tcl
 ECO_INPUTS       := $(ROUTE_COMMON) flow/eco.tcl flow/eco_apply.tcl

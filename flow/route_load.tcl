@@ -39,7 +39,7 @@ proc hold_buffer_count {} {
 proc repair_hold {margin {calls 4}} {
     set count [hold_buffer_count]
     for {set call 1} {$call <= $calls} {incr call} {
-        repair_timing -hold -hold_margin $margin
+        repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
         set added [expr {[hold_buffer_count] - $count}]
         incr count $added
         set slack [expr {[sta::worst_slack_cmd min] * 1e12}]

@@ -43,6 +43,13 @@ set clock_sink_reach     60.0
 set clock_sink_buffer    BUFx4_ASAP7_75t_L
 set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Hold repair leaves this much setup slack on the paths it delays, so
+# that a D pin shared with a setup-critical path gets no delay cell
+set hold_setup_margin    10.0
+
+# A scan hop between leaves may capture this much after it launches (FF)
+set scan_order_window    5.0
+
 # SRAM taps: each tap buffer is fed by a repeater chain from the nearest
 # pin of its tree net, one repeater every tap_segment um, so that the
 # tree net itself carries no long wire (run 7's taps hung 100 to 160 um of
