@@ -51,7 +51,7 @@ GPL_INPUTS       := $(COMMON_INPUTS) flow/global_place.tcl flow/spares.tcl \
                     $(wildcard flow/scan_stitch.tcl)
 PLACE_INPUTS     := $(COMMON_INPUTS) flow/place.tcl
 ROUTE_COMMON     := $(COMMON_INPUTS) flow/route_settings.tcl flow/route_load.tcl
-CTS_INPUTS       := $(ROUTE_COMMON) flow/cts.tcl flow/scan_order.tcl
+CTS_INPUTS       := $(ROUTE_COMMON) flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl
 GRT_INPUTS       := $(ROUTE_COMMON) flow/global_route.tcl
 DRT_INPUTS       := $(ROUTE_COMMON) flow/detail_route.tcl
 ECO_INPUTS       := $(ROUTE_COMMON) flow/eco.tcl flow/eco_apply.tcl
@@ -120,6 +120,7 @@ $(RUN_DIR)/6_cts.hash: $(RUN_DIR)/5_place.odb FORCE
 
 $(RUN_DIR)/6_cts.odb: $(RUN_DIR)/6_cts.hash
 	$(call run_stage,6_cts,flow/cts.tcl)
+	$(call run_stage,6_cts_repair,flow/cts_repair.tcl)
 
 $(RUN_DIR)/7_grt.hash: $(RUN_DIR)/6_cts.odb FORCE
 	$(call input_hash,$(RUN_DIR)/6_cts.hash $(GRT_INPUTS))
