@@ -414,7 +414,11 @@ The scan flop has only an inverted output, so every stage inverts. The
 chain list that the flow writes when it stitches the chains
 (``scan_chains.txt`` in the run folder) gives each chain's clock, edge,
 length, number of inversions and flops in shift order, and the test
-program takes the polarity from it. Each scan port has a buffer at the
+program takes the polarity from it. From run 12 on, the clock tree stage
+reorders the flops inside each chain by clock arrival and writes the list
+again, so the shift order is the list's after that stage. The chains
+keep their flops, lengths and last flops, and the released layout of run
+11 has the order of global placement. Each scan port has a buffer at the
 pin. The shift simulation through all 17 chains (``make
 scan-shift``) passed on run 11's final database, and ``make b0-signoff``
 runs the same simulation on B0's.

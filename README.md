@@ -15,11 +15,15 @@ at SS, 0.63 V, 100 C.
 The picture is `make picture-final`'s 64-colour copy of run 10's final
 layout of stepping A0, whose layout run 11 rebuilt byte for byte.
 
-This is release 1.2, which follows release 1.1 (run 10) and release 1.0
-(run 9, `eedd4ca`). The sign-off command gives SIGNOFF PASS on both
-steppings, in their sign-off and release runs. The design is not signed
-off, because the project's own figures miss the specification's gpu_clk
-skew by 1.5 ps (see Status).
+The latest release is 1.2 (`d5dde8e`, run 11), which follows release 1.1
+(run 10) and release 1.0 (run 9, `eedd4ca`). The sign-off command gives
+SIGNOFF PASS on both steppings, in their sign-off and release runs. The
+design is not signed off, because the project's own figures miss the
+specification's gpu_clk skew by 1.5 ps (see Status). This commit adds to
+release 1.2's flow a scan order by clock arrival and a setup margin in
+hold repair, which have been through the flow only up to global route
+(run 12, `runs/hold-recovery.rst`), so every figure below is still run
+11's.
 
 ## Targets and results
 
@@ -117,8 +121,19 @@ Open:
   under the figures key.
 - Hold at FF has 0.2 ps of margin on A0 and 0.4 ps on B0, on a scan input
   port into the first flop of chain 9.
-- Hold repair leaves 7,420 hold buffers (about 5% of the cell area), not
-  yet counted by the class of path that needs them.
+- Hold repair leaves 7,420 hold buffers in run 11 (757.6 um2, 0.47 mW of
+  the 88.85 mW), counted by `make hold-buffers`: 5,397 for scan shift
+  hops, 1,452 for xb_rsp input registers, 493 register to register, 78
+  for other port registers and none for SRAM inputs
+  (`runs/hold-recovery.rst`, section 1).
+- Run 12, with the chains reordered by clock arrival at the clock tree
+  stage, had 2,697 hold buffers at global route against run 11's 7,420,
+  with 2.3% more global-route wire and -2.3 ps of setup at that stage
+  (run 11: +0.3 ps). Its detailed routing, sign-off of both steppings,
+  release runs and power are not done, so the change is not released.
+  A branch of its own for the south port registers and clones of the
+  widely spread clock gates were tried at the clock tree stage and not
+  taken (section 3 of the same record).
 - The rule of two free staging slots has no property in the message
   model, because the model also passes with one, so it rests on the B0
   testbench runs (protocol model, section 8).
@@ -192,6 +207,7 @@ Other targets:
 | `make xprop` | Four-state reset check of the control outputs (Icarus) |
 | `make figures` | Utilization, SLVT and spare share, chains, clock skew and insertion (`STAGE`) |
 | `make input-drivers` | Loaded nets without a driver and cell inputs on no net (`STAGE`, the final database by default) |
+| `make hold-buffers` | Hold buffers by endpoint class, with area, skew and power share; the final database needs the sign-off run's FF parasitics and power table, an earlier one (`HOLD_STAGE=6_cts`) uses placement estimates |
 | `make rtl-lockstep` | Gate-by-gate lockstep of the tile lists and write master against the RTL |
 
 `build/` is a link to a folder outside the checkout. Each stage is redone
