@@ -171,7 +171,7 @@ Stage          Run 11 (rebuilt)  Run 12
 4_gpl          20:55             26:30
 6_cts          40:50             32:30 and 8:05
 7_grt          9:22              9:12
-8_route        2:12:13           not finished
+8_route        2:12:13           1:45:43
 =============  ================  ================
 
 ==============================  ==========  ==========
@@ -186,15 +186,16 @@ Global-route wire length        748,794 um  766,068 um
 ==============================  ==========  ==========
 
 At global route run 12 has 64% fewer hold buffers than run 11, and 2.3%
-more wire, from the longer hops between leaves. The extra wire lies on
-flop outputs that switch in the functional workload, so the power
-balance is not known until sign-off. Run 12's detailed routing had not
-finished when this record was written.
+more wire, from the longer hops between leaves. Detailed routing ended
+with no violation and 593,404 um of wire (run 11: 574,188 um, +3.3%),
+at a peak of 39.5 GB. The extra wire lies on flop outputs that switch in
+the functional workload, so the power balance is not known until
+sign-off. The repair stage had started when this record was written.
 
 5 Not run
 =========
 
-Run 12's detailed routing, repair and final stages, its sign-off of both
+Run 12's repair and final stages, its sign-off of both
 steppings, the release runs, the own scripts and the count on its final
 database are still to come. The gpu_clk skew has not been measured on
 run 12. Release 1.2 (run 11) stays the release until run 12 signs off at

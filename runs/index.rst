@@ -35,7 +35,7 @@ Run  Commit      LANES   Stage reached  WNS (ps)  TNS    Hold  Overflow  DRC    
 10   e95fee3     4       B0 9_final     +24.7     0      +0.4  --        0      --          --          release-1.1.rst
 11   6127380     4       9_final        +27.1     0      +0.2  0         0      13,537      14,549      release-1.2.rst
 11   6127380     4       B0 9_final     +24.7     0      +0.4  --        0      --          --          release-1.2.rst
-12   02a5a01     4       7_grt          -2.3      -14.4  +0.3  0         --     13,537      --          hold-recovery.rst
+12   02a5a01     4       8_route        -2.3      -14.4  +0.3  0         0      13,537      --          hold-recovery.rst
 ===  ==========  ======  =============  ========  =====  ====  ========  =====  ==========  ==========  =====================
 
 A dash means the stage that gives the figure was not reached, or, for
@@ -62,6 +62,7 @@ names the commit of B0's sign-off. Run 10 gives the same figures as run 9,
 from the sign-off runs of its second ``make signoff``. Run 11 gives the same
 figures as run 10, from its one ``make signoff``, whose databases are
 byte-identical to run 10's.
-Run 12 had reached detailed routing when its row was written. Its WNS,
-TNS and hold are the flow's own figures at the end of global route, and
+Run 12 had finished detailed routing when its row was written. Its WNS,
+TNS and hold are the flow's own figures at the end of global route, DRC
+is the router's violations, and
 its placed area is run 11's, whose placement it repeats byte for byte.

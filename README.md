@@ -21,8 +21,8 @@ SIGNOFF PASS on both steppings, in their sign-off and release runs. The
 design is not signed off, because the project's own figures miss the
 specification's gpu_clk skew by 1.5 ps (see Status). This commit adds to
 release 1.2's flow a scan order by clock arrival and a setup margin in
-hold repair, which have been through the flow only up to global route
-(run 12, `runs/hold-recovery.rst`), so every figure below is still run
+hold repair, which have been through the flow only up to detailed
+routing (run 12, `runs/hold-recovery.rst`), so every figure below is still run
 11's.
 
 ## Targets and results
@@ -129,7 +129,8 @@ Open:
 - Run 12, with the chains reordered by clock arrival at the clock tree
   stage, had 2,697 hold buffers at global route against run 11's 7,420,
   with 2.3% more global-route wire and -2.3 ps of setup at that stage
-  (run 11: +0.3 ps). Its detailed routing, sign-off of both steppings,
+  (run 11: +0.3 ps), and routed with no violation and 3.3% more wire
+  (593,404 um). Its repair and final stages, sign-off of both steppings,
   release runs and power are not done, so the change is not released.
   A branch of its own for the south port registers and clones of the
   widely spread clock gates were tried at the clock tree stage and not
