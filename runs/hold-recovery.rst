@@ -190,12 +190,25 @@ more wire, from the longer hops between leaves. Detailed routing ended
 with no violation and 593,404 um of wire (run 11: 574,188 um, +3.3%),
 at a peak of 39.5 GB. The extra wire lies on flop outputs that switch in
 the functional workload, so the power balance is not known until
-sign-off. The repair stage had started when this record was written.
+sign-off.
+
+The repair stage (5:36) gave back the setup margin. On the extracted
+wires it started at +6.4 ps of setup and -3.0 ps of hold (run 11: +16.8
+and -4.2), with 85 hold endpoints under 0 ps (run 11: 3). Its setup
+rounds reached +29.0 ps and its flavour swaps fixed hold, but the last
+hold misses sat at the two bitmap SRAMs' inputs, and the SRAM tap step
+swapped six of their tap cells to SLVT, each accepted while setup stayed
+at or above 0 ps. The stage ended at 0.0 ps of setup and +3.3 ps of hold
+(run 11: +27.1 and +0.4). Run 12 therefore gives away the setup margin
+that the release condition keeps, even if it signs off. The cause of the
+bitmap SRAMs' new hold misses and a setup floor for the tap swaps are
+the next things to look at. The final stage had started when this
+record was written.
 
 5 Not run
 =========
 
-Run 12's repair and final stages, its sign-off of both
+Run 12's final stage, its sign-off of both
 steppings, the release runs, the own scripts and the count on its final
 database are still to come. The gpu_clk skew has not been measured on
 run 12. Release 1.2 (run 11) stays the release until run 12 signs off at

@@ -130,8 +130,10 @@ Open:
   stage, had 2,697 hold buffers at global route against run 11's 7,420,
   with 2.3% more global-route wire and -2.3 ps of setup at that stage
   (run 11: +0.3 ps), and routed with no violation and 3.3% more wire
-  (593,404 um). Its repair and final stages, sign-off of both steppings,
-  release runs and power are not done, so the change is not released.
+  (593,404 um). Its repair stage then ended at 0.0 ps of setup (run 11:
+  +27.1 ps), after swapping the bitmap SRAMs' clock tap cells to SLVT
+  to fix their hold. Its sign-off of both steppings, release runs and
+  power are not done, so the change is not released.
   A branch of its own for the south port registers and clones of the
   widely spread clock gates were tried at the clock tree stage and not
   taken (section 3 of the same record).
