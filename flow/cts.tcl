@@ -199,16 +199,6 @@ write_db $run_dir/6_cts_tree.odb
 
 source /opt/signoff/sdc.tcl
 
-# Clock latency at a pin, in ps, at the slow corner
-proc slow_latency {pin clock} {
-    set vertex [lindex [$pin vertices] 0]
-    set found [::clock_arrival::at_vertex $vertex rise 1]
-    if {![dict exists $found $clock slow]} {
-        return ""
-    }
-    return [expr {[dict get $found $clock slow] * 1e12}]
-}
-
 # Root port of a tree net, or "" when a clock gate lies on the way
 proc ungated_root {net} {
     while {1} {
@@ -283,7 +273,7 @@ proc tap_from_tree {buffer sink x y clock target {input_pin A} {offset ""} {tole
     set best_error 1e30
     set current [$buffer_input getNet]
     if {$current ne "NULL"} {
-        set latency [slow_latency [get_pins $sink] $clock]
+        set latency [clock_latency [get_pins $sink] $clock slow]
         set best [list $current $latency [$buffer getLocation]]
         set best_error [expr {abs($latency - $target)}]
         lappend tried $current
@@ -322,7 +312,7 @@ proc tap_from_tree {buffer sink x y clock target {input_pin A} {offset ""} {tole
         }
         estimate_parasitics -placement
         sta::worst_slack_cmd max
-        set latency [slow_latency [get_pins $sink] $clock]
+        set latency [clock_latency [get_pins $sink] $clock slow]
         set error [expr {abs($latency - $target)}]
         puts [format "    try %d %-34s arrival %.1f distance %.1f repeaters %d guess %.1f measured %.1f" $try [$net getName] $arrival $distance $repeaters [expr {$arrival + $offset + $::tap_wire_delay * $distance}] $latency]
         if {$error < $best_error} {
@@ -351,7 +341,7 @@ foreach net [$block getNets] {
     if {![string match clkbuf* [$inst getName]] || [string match clkbuf_remote_* [$inst getName]]} continue
     set clock [ungated_root $net]
     if {$clock eq ""} continue
-    set arrival [slow_latency [get_pins [$inst getName]/[[$driver getMTerm] getName]] $clock]
+    set arrival [clock_latency [get_pins [$inst getName]/[[$driver getMTerm] getName]] $clock slow]
     if {$arrival eq ""} continue
     lassign [$driver getAvgXY] found x y
     dict lappend tree_nets $clock [list $net $arrival $x $y]
@@ -397,7 +387,7 @@ proc gated_registers {gate} {
 proc mean_latency {pins clock} {
     set sum 0.0
     foreach pin $pins {
-        set sum [expr {$sum + [slow_latency [get_pins $pin] $clock]}]
+        set sum [expr {$sum + [clock_latency [get_pins $pin] $clock slow]}]
     }
     return [expr {$sum / [llength $pins]}]
 }
@@ -508,7 +498,7 @@ if {$gate_balance} {
         if {![string match clkbuf* [$inst getName]] || [string match clkbuf_remote_* [$inst getName]]} continue
         set clock [ungated_root $net]
         if {$clock eq ""} continue
-        set arrival [slow_latency [get_pins [$inst getName]/[[$driver getMTerm] getName]] $clock]
+        set arrival [clock_latency [get_pins [$inst getName]/[[$driver getMTerm] getName]] $clock slow]
         if {$arrival eq ""} continue
         lassign [$driver getAvgXY] found x y
         dict lappend tree_nets $clock [list $net $arrival $x $y]

@@ -233,8 +233,9 @@ dict for {output name} $hold_outputs {
         if {$chosen eq "" || [$end slack] < [$chosen slack]} {
             set chosen $end
         }
-        if {[end_class $end] ni $classes} {
-            lappend classes [end_class $end]
+        set class [end_class $end]
+        if {$class ni $classes} {
+            lappend classes $class
         }
     }
     set start [get_full_name [[[$chosen path] start_path] pin]]

@@ -36,6 +36,16 @@ proc hold_buffer_count {} {
     return $count
 }
 
+# Clock latency at a pin, in ps, at one corner; needs the sign-off SDC
+# helpers (/opt/signoff/sdc.tcl) and "" where the clock does not arrive
+proc clock_latency {pin clock corner} {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found $clock $corner]} {
+        return ""
+    }
+    return [expr {[dict get $found $clock $corner] * 1e12}]
+}
+
 proc repair_hold {margin {calls 4}} {
     set count [hold_buffer_count]
     for {set call 1} {$call <= $calls} {incr call} {

@@ -11,6 +11,8 @@
 
 namespace eval scan_order {
     variable dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    variable latencies
+    array set latencies {}
 }
 
 proc scan_order::location {inst} {
@@ -33,14 +35,20 @@ proc scan_order::nearest {items x y} {
     return $best
 }
 
-# Fast-corner clock arrival at a flop, in ps
+# Fast-corner clock arrival at a flop, in ps. Restitching changes no
+# clock, so each flop's arrival is read once.
 proc scan_order::latency {inst} {
-    set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
-    set found [::clock_arrival::at_vertex $vertex rise 1]
-    if {[dict size $found] != 1 || ![dict exists [lindex $found 1] fast]} {
-        utl::error FLW 130 "scan_order: no single clock arrival at [$inst getName]/CLK"
+    variable latencies
+    set name [$inst getName]
+    if {![info exists latencies($name)]} {
+        set pin [get_pins $name/CLK]
+        set found [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]]
+        if {[llength $found] != 1 || [set latency [clock_latency $pin [lindex $found 0] fast]] eq ""} {
+            utl::error FLW 130 "scan_order: no single clock arrival at $name/CLK"
+        }
+        set latencies($name) $latency
     }
-    return [expr {[dict get [lindex $found 1] fast] * 1e12}]
+    return $latencies($name)
 }
 
 # Hops that capture more than the window after they launch
@@ -113,9 +121,8 @@ proc scan_order::trace {chain} {
     return [list $in_net $flops $port_load]
 }
 
-# Hop buffers left without a load once the chain is stitched again. They
-# are deleted through the timer, because repair_design stopped on a stale
-# pin (ORD-2018) after odb::dbInst_destroy.
+# Hop buffers left without a load once the chain is stitched again are
+# deleted through the timer's own commands.
 proc scan_order::remove_unloaded {nets} {
     set removed 0
     foreach net $nets {
