@@ -25,14 +25,7 @@ if {[llength $clashes]} {
 
 # The three flavours of a cell share footprint and pins, so a swap
 # changes no wire and the routed database stays as routed
-foreach corner {slow fast} {
-    set process [expr {$corner eq "slow" ? "SS" : "FF"}]
-    foreach group {AO_RVT_%s_nldm_211120.lib.gz OA_RVT_%s_nldm_211120.lib.gz
-                   SIMPLE_RVT_%s_nldm_211120.lib.gz INVBUF_RVT_%s_nldm_220122.lib.gz
-                   SEQ_RVT_%s_nldm_220123.lib} {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $process]
-    }
-}
+read_rvt_views
 
 # ----------------------------------------------------------------------
 # Extracted timing
@@ -224,6 +217,7 @@ foreach net_name [dict keys $slow_nets] {
 # where setup from it allows. Run 7 left 49 such shift paths under 0 ps
 # of hold at FF.
 set scan_inputs [get_pins -hierarchical */SI]
+set scan_kept {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set launches {}
     foreach path [find_timing_paths -path_delay min -to $scan_inputs -group_path_count $eco_path_count \
@@ -240,18 +234,31 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
     set count 0
+    set kept 0
     foreach pin_name [lsort -unique $launches] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
         if {![regexp {^SDF} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
-        set twin [flavour_twin [$inst getMaster] 1]
+        if {[dict exists $scan_kept [$inst getName]]} continue
+        set master [$inst getMaster]
+        set twin [flavour_twin $master 1]
         if {$twin eq "NULL" || [get_property [get_pins $pin_name] slack_max] < $eco_setup_target} continue
         replace_cell [$inst getName] [$twin getName]
         sta::worst_slack_cmd max
+        # The slower register's clock-to-output grows with its load, so
+        # setup is read again after the swap: in run 12 a register with
+        # nine loads went from 25 ps or more to 0.0 ps
+        if {[get_property [get_pins $pin_name] slack_max] < $eco_setup_target} {
+            replace_cell [$inst getName] [$master getName]
+            sta::worst_slack_cmd max
+            dict set scan_kept [$inst getName] 1
+            incr kept
+            continue
+        }
         lappend swapped [list scan [$inst getName] [$twin getName]]
         incr count
     }
-    puts [format "scan hold round: %d paths under %s ps, %d registers swapped, worst %.1f ps" \
-        [llength $launches] $eco_hold_margin $count [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    puts [format "scan hold round: %d paths under %s ps, %d registers swapped, %d kept for setup, worst %.1f ps" \
+        [llength $launches] $eco_hold_margin $count $kept [expr {[sta::worst_slack_cmd min] * 1e12}]]
     if {$count == 0} {
         break
     }

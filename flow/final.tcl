@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] route_load.tcl]
 
 set ::clock_tree_built 1
 open_corners 8_eco
+read_rvt_views
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------

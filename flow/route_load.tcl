@@ -46,6 +46,22 @@ proc clock_latency {pin clock corner} {
     return [expr {[dict get $found $clock $corner] * 1e12}]
 }
 
+# The repair stage swaps cells, registers among them, to RVT, which the
+# flow's own views leave out. A session that times the swapped database
+# reads their views at both corners, or the paths through them go
+# untimed (run 12's final stage reported +29.0 ps of setup where a path
+# through an RVT register had 0.0 ps).
+proc read_rvt_views {} {
+    foreach corner {slow fast} {
+        set process [expr {$corner eq "slow" ? "SS" : "FF"}]
+        foreach group {AO_RVT_%s_nldm_211120.lib.gz OA_RVT_%s_nldm_211120.lib.gz
+                       SIMPLE_RVT_%s_nldm_211120.lib.gz INVBUF_RVT_%s_nldm_220122.lib.gz
+                       SEQ_RVT_%s_nldm_220123.lib} {
+            read_liberty -corner $corner $::lib_dir/asap7sc7p5t_[format $group $process]
+        }
+    }
+}
+
 proc repair_hold {margin {calls 4}} {
     set count [hold_buffer_count]
     for {set call 1} {$call <= $calls} {incr call} {
