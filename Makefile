@@ -44,6 +44,8 @@ script-tests:
 		|| { echo "spare_count.py passed a change over its limit"; exit 1; }
 	@python3 scripts/hold_buffers.py $(BUILD)/none.odb --power tests/cases/hold_buffers_short_row.tsv \
 		| grep -q "FAIL .*unparsed line" || { echo "hold_buffers.py read a power row without its total"; exit 1; }
+	@! python3 scripts/run_excerpts.py paths tests/cases/run_excerpts_no_path "bad input" > /dev/null 2>&1 \
+		|| { echo "run_excerpts.py wrote an excerpt from a report without a path"; exit 1; }
 	python3 tests/b0_splice_unwired.py
 	python3 tests/b0_rule_spacing.py
 

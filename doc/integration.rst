@@ -25,7 +25,7 @@ Each figure in this document names the run that made it, as numbered in
 ==========================  ===================================================
 Item                        Value
 ==========================  ===================================================
-Die                         269.5 x 136.9 um, 36,894 um2 (run 11), within the
+Die                         269.5 x 136.9 um, 36,894 um2 (run 13), within the
                             specification's 36,900 um2
 Signal routing              M1 to M7, all obstructed in the abstract
 M8                          VDD and VSS straps, horizontal, drawn as
@@ -34,15 +34,15 @@ M8                          VDD and VSS straps, horizontal, drawn as
 M9                          VDD and VSS straps, vertical, the block's supply
                             pins
 Signal pins                 M5 on the south edge, M4 on the west edge
-Setup and hold              +27.1 ps at SS and +0.2 ps at FF over both modes
-                            (run 11, sign-off)
-Power                       88.85 mW on the sustained workload (run 11, the
+Setup and hold              +29.0 ps at SS and +3.3 ps at FF over both modes
+                            (run 13, sign-off)
+Power                       88.83 mW on the sustained workload (run 13, the
                             sign-off command's power check)
 ==========================  ===================================================
 
-Run 11 is not signed off, although the sign-off command passes on it,
-because the project's own figures miss the gpu_clk skew by 1.5 ps
-(section 2.2).
+Run 13 is signed off: the sign-off command gives SIGNOFF PASS on both
+steppings in their sign-off and release runs, and the project's design
+figures pass on both.
 
 2 Clocks
 ========
@@ -75,28 +75,28 @@ Each clock has its own buffered tree inside the block, built from its pin.
 The SRAM clock pins are tapped about 60 ps ahead of the registers on
 purpose. The limits of *Oilbird-RSV specification*, section 2.1, are
 nominal delays at SS without derate at the flops' clock pins, and the
-figures measured on run 11's extracted final database are listed below.
+figures measured on run 13's extracted final database are listed below.
 
 ============================================  ============  ===================  ============================
-Figure                                        Limit         Run 11               Made by
+Figure                                        Limit         Run 13               Made by
 ============================================  ============  ===================  ============================
-gpu_clk insertion, min / mean / max           400 ps max    297 / 319 / 345 ps   ``make figures``
-gpu_clk skew                                  47 ps         48.5 ps, missed      ``make figures``
-gpu_clk skew over the 1,700 south port        30 ps         24.3 ps              ``make figures``
+gpu_clk insertion, min / mean / max           400 ps max    300 / 322 / 347 ps   ``make figures``
+gpu_clk skew                                  47 ps         46.3 ps              ``make figures``
+gpu_clk skew over the 1,700 south port        30 ps         26.1 ps              ``make figures``
 registers
-SRAM clock pins ahead of the register mean    Target 60 ps  64.8 ps              ``make figures``
-ref_clk insertion, min / mean / max           400 ps max    166 / 174 / 182 ps   ``make figures``
-ref_clk skew                                  47 ps         16.0 ps              ``make figures``
-Mean of the gpu_clk port registers, SS                      319.6 ps             Sign-off, clocks
-Clock-pin slew at TT                          60 ps         49.0 ps              Sign-off, clocks
-gpu_clk port registers about their mean, SS   47 ps         Within 23.6 ps       Sign-off, clocks
+SRAM clock pins ahead of the register mean    Target 60 ps  66.8 ps              ``make figures``
+ref_clk insertion, min / mean / max           400 ps max    163 / 172 / 179 ps   ``make figures``
+ref_clk skew                                  47 ps         16.3 ps              ``make figures``
+Mean of the gpu_clk port registers, SS                      322.0 ps             Sign-off, clocks
+Clock-pin slew at TT                          60 ps         44.9 ps              Sign-off, clocks
+gpu_clk port registers about their mean, SS   47 ps         Within 23.2 ps       Sign-off, clocks
 ============================================  ============  ===================  ============================
 
 The buffer of the three far ref_clk sinks (the reset synchronizer and the
 counter's first reset flop) is fed from the tree net whose latency is
-nearest the register mean. The gpu_clk skew miss of run 11 is an open item
-of the block (the run's record, section 3), and the chip should plan with
-the insertion figures above.
+nearest the register mean. The gpu_clk skew of run 13 meets its limit by
+0.7 ps only (*Run 13: both steppings from a clean checkout, release 1.3*,
+section 4), and the chip should plan with the insertion figures above.
 
 The port budgets of section 4.2 count from the mean arrival of the clock at
 the block's registers, not from the clock pin. To balance the block against
@@ -358,14 +358,15 @@ and the bumps is outside it and is the chip's own. The figures on record
 are listed below.
 
 ====  =====  =================================  ======================================
-Rail  Limit  Run 11                             Bump map of the analysis
+Rail  Limit  Run 13                             Bump map of the analysis
 ====  =====  =================================  ======================================
-VDD   3%     0.79% (5.5 mV at ``g_list[3]``)    Section 6.2
+VDD   3%     0.82% (5.8 mV at a bitmap SRAM     Section 6.2
+             clock tap buffer)
 VSS   3%     2.18% (15.3 mV at ``g_list[0]``)   Section 6.2
 ====  =====  =================================  ======================================
 
 The figures are the sign-off command's own power and ir checks on run
-11's final database. The analysis takes 4.1 mW for each 256x128 macro,
+13's final database. The analysis takes 4.1 mW for each 256x128 macro,
 its Liberty power at the workload and the 1.15 mW of the limits, and the
 Liberty power alone, 2.98 mW, for each 64x28 tile list, where the
 requirement takes 1 mW.
@@ -402,7 +403,7 @@ synchronizer. Each chain has one clock and one edge and is filled from one
 placement region. The chains are listed below.
 
 ==========  ================  =========================  ==================
-Chains      Clock and edge    Ports                      Length (run 11)
+Chains      Clock and edge    Ports                      Length (run 13)
 ==========  ================  =========================  ==================
 0 to 15     gpu_clk, rising   ``scan_in[i]`` to          1,109 to 1,110
                               ``scan_out[i]``            flops each
@@ -417,11 +418,12 @@ length, number of inversions and flops in shift order, and the test
 program takes the polarity from it. From run 12 on, the clock tree stage
 reorders the flops inside each chain by clock arrival and writes the list
 again, so the shift order is the list's after that stage. The chains
-keep their flops, lengths and last flops, and the released layout of run
-11 has the order of global placement. Each scan port has a buffer at the
-pin. The shift simulation through all 17 chains (``make
-scan-shift``) passed on run 11's final database, and ``make b0-signoff``
-runs the same simulation on B0's.
+keep their flops, lengths and last flops. Release 1.3 (run 13) is the
+first released layout in that order; release 1.2 (run 11) has the order
+of global placement. Each scan port has a buffer at the pin. The shift
+simulation through all 17 chains (``make scan-shift``) passed on run
+13's final database, and ``make b0-signoff`` runs the same simulation on
+B0's.
 
 8 AXI write master
 ==================
@@ -486,10 +488,9 @@ because the crossbar's next stepping doubles its burst and the driver
 drops a barrier. It adds no port, and its pins, pin order, outline, supply
 grid, bump map, port budgets and timing targets are those of A0. Both
 changes await the approval of the fabric team and a customer, and are
-specified in *Oilbird-RSV specification*, section 6. Run 11's B0, built
-from run 11's A0 database, meets setup with +24.7 ps at SS and hold with
-+0.4 ps at FF in both modes. Its clock figures are A0's, with ref_clk
-1 ps later.
+specified in *Oilbird-RSV specification*, section 6. Run 13's B0, built
+from run 13's A0 database, meets setup with +29.0 ps at SS and hold with
++2.9 ps at FF in both modes. Its clock figures are A0's.
 
 10.1 Changes at the ports
 -------------------------

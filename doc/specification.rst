@@ -491,13 +491,14 @@ M7 to M5 straps and vias           7 mV
 M4 to M1 vias and rails            11 mV
 =================================  ==========
 
-The drops measured by the sign-off command on run 11 are given below.
+The drops measured by the sign-off command on run 13 are given below.
 
 ======  ================  ==========================================
 Rail    Worst drop        Where
 ======  ================  ==========================================
-VDD     5.5 mV (0.79%)    ``g_list[3]``'s macro at (9.5, 112.1) um,
-                          in the tile-list column
+VDD     5.8 mV (0.82%)    ``sram_clock_buffer_13_repeater_2``, a
+                          bitmap SRAM clock tap buffer, at (201.4,
+                          108.3) um
 VSS     15.3 mV (2.18%)   ``g_list[0]``, the northernmost list, 25 um
                           west and 17 um north of the nearest VSS
                           bump

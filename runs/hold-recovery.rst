@@ -1,10 +1,10 @@
 .. ======================================================================
 .. hold-recovery.rst
-.. Hold buffers by class, trials and run 12 up to global route
+.. Hold buffers by class, trials and run 12
 .. ======================================================================
 
 ==========================================================
-Hold-buffer recovery: count, trials and run 12 (partial)
+Hold-buffer recovery: count, trials and run 12
 ==========================================================
 
 1 Hold buffers of run 11
@@ -152,8 +152,8 @@ synthesized netlist does not have, and equivalence was not run on them.
 
 Only the scan order and the setup margin went into run 12.
 
-4 Run 12 so far
-===============
+4 Run 12
+========
 
 Run 12 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
 ``c5a7f74`` with an empty build folder, 8 threads and 12 for routing. Its
@@ -192,24 +192,63 @@ at a peak of 39.5 GB. The extra wire lies on flop outputs that switch in
 the functional workload, so the power balance is not known until
 sign-off.
 
-The repair stage (5:36) gave back the setup margin. On the extracted
-wires it started at +6.4 ps of setup and -3.0 ps of hold (run 11: +16.8
-and -4.2), with 85 hold endpoints under 0 ps (run 11: 3). Its setup
-rounds reached +29.0 ps and its flavour swaps fixed hold, but the last
-hold misses sat at the two bitmap SRAMs' inputs, and the SRAM tap step
-swapped six of their tap cells to SLVT, each accepted while setup stayed
-at or above 0 ps. The stage ended at 0.0 ps of setup and +3.3 ps of hold
-(run 11: +27.1 and +0.4). Run 12 therefore gives away the setup margin
-that the release condition keeps, even if it signs off. The cause of the
-bitmap SRAMs' new hold misses and a setup floor for the tap swaps are
-the next things to look at. The final stage had started when this
-record was written.
+The repair stage (5:36) ended at 0.0 ps of setup (run 11: +27.1 ps). On
+the extracted wires it started at +6.4 ps of setup and -3.0 ps of hold
+(run 11: +16.8 and -4.2), with 85 hold endpoints under 0 ps (run 11: 3).
+Its setup rounds reached +29.0 ps, its flavour swaps fixed hold except
+at the two bitmap SRAMs' inputs (-0.8 ps), and six swaps of their clock
+tap cells to SLVT then brought hold to +3.3 ps.
+
+The setup was lost before the tap swaps, in the scan hold round. A copy
+of the stage that replays its swap list one kind at a time on run 12's
+routed database reads +29.0 ps after the setup and hold rounds and 0.0
+ps after the scan round. The round had swapped
+``datapath.ingress.read_index[0]_reg`` from LVT to RVT because its
+output had 25 ps or more of setup and its next scan flop missed hold in
+shift. The register drives nine loads besides, and as an RVT cell its
+clock-to-output is 170.7 ps, so the path from it to
+``datapath.g_lane[3].resolve.pixel[29]_reg`` fell to 0.0 ps. The round
+read setup only before a swap. The tap swaps were judged against the
+0.0 ps left by it, and did not lower setup themselves.
+
+The final stage's own report gave +29.0 ps for the same netlist,
+because it read no RVT views and left every path through an RVT cell
+untimed. The sign-off command reads all three flavours.
+
+Both are mended at ``1b9a856``. The scan round reads the register's setup
+again after each swap and undoes a swap that leaves it under the 25 ps
+target. The repair and final stages read the RVT views through one
+procedure. The mended stage on a copy of run 12's routed database kept
+that one register, swapped 118 others and the same six tap cells, and
+ended at +29.0 ps of setup and +3.3 ps of hold, with no hold endpoint
+under 0 ps.
+
+Run 12's sign-off
+-----------------
+
+``make signoff`` on run 12's final database (in the same clone at
+``02a5a01``, without ``--record``, 4 threads) ran beside run 13's stages.
+A0's sign-off gave SIGNOFF FAIL with 28 checks passed and only the
+record check failed. That check compares the run's figures with
+``runs/signoff.csv``, which then held run 11's, and three of them had
+moved by more than its tolerance: cell area 14,068 um2 against 14,549,
+wire length 593,400 um against 574,190, and setup +0.03 ps against
++27.1 ps. Hold was +3.3 ps at FF and power 88.826 mW. Setup passed
+with 0.03 ps to spare on the path that section 4 names, so the sign-off
+command saw the loss that the final stage's report hid. The scan shift
+simulation (17 of 17 chains), the four-state reset check and the design
+figures passed, the figures with a gpu_clk skew of 46.3 ps. B0 was
+built on run 12's A0 database with 26 and 21 spare and tie cells and 103
+rerouted nets, as run 11's. Its sign-off was stopped by the machine's
+memory limit during run 13's detailed routing. B0's scan shift, reset
+check, figures and spare count passed.
+
+Run 13 (``release-1.3.rst``) is the clean run with the mended repair
+stage. It is byte-identical to run 12 up to routing.
 
 5 Not run
 =========
 
-Run 12's final stage, its sign-off of both
-steppings, the release runs, the own scripts and the count on its final
-database are still to come. The gpu_clk skew has not been measured on
-run 12. Release 1.2 (run 11) stays the release until run 12 signs off at
-least as well and recovers area and power.
+The south port branch and the gate clones were not run past the clock
+tree stage, and their equivalence was not checked. The effect of the setup
+margin in hold repair was not separated from that of the scan order.

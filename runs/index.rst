@@ -35,7 +35,9 @@ Run  Commit      LANES   Stage reached  WNS (ps)  TNS    Hold  Overflow  DRC    
 10   e95fee3     4       B0 9_final     +24.7     0      +0.4  --        0      --          --          release-1.1.rst
 11   6127380     4       9_final        +27.1     0      +0.2  0         0      13,537      14,549      release-1.2.rst
 11   6127380     4       B0 9_final     +24.7     0      +0.4  --        0      --          --          release-1.2.rst
-12   02a5a01     4       8_route        -2.3      -14.4  +0.3  0         0      13,537      --          hold-recovery.rst
+12   02a5a01     4       9_final        +0.0      0      +3.3  0         0      13,537      14,068      hold-recovery.rst
+13   1b9a856     4       9_final        +29.0     0      +3.3  0         0      13,537      14,068      release-1.3.rst
+13   1b9a856     4       B0 9_final     +29.0     0      +2.9  --        0      --          --          release-1.3.rst
 ===  ==========  ======  =============  ========  =====  ====  ========  =====  ==========  ==========  =====================
 
 A dash means the stage that gives the figure was not reached, or, for
@@ -62,7 +64,8 @@ names the commit of B0's sign-off. Run 10 gives the same figures as run 9,
 from the sign-off runs of its second ``make signoff``. Run 11 gives the same
 figures as run 10, from its one ``make signoff``, whose databases are
 byte-identical to run 10's.
-Run 12 had finished detailed routing when its row was written. Its WNS,
-TNS and hold are the flow's own figures at the end of global route, DRC
-is the router's violations, and
-its placed area is run 11's, whose placement it repeats byte for byte.
+Run 12 gives the sign-off command's setup, hold, routing markers and
+final area from its A0 sign-off run at ``02a5a01``, which failed only
+the comparison with the recorded figures of run 11; its placed area is
+run 11's, whose placement it repeats byte for byte. Run 13 gives the
+same figures as run 11, from its one ``make signoff``.

@@ -10,63 +10,60 @@ writes the pass's bitmap of written tiles and then its fence record. The
 block is flat (`oilbird_rsv`), in ASAP7, with 14 SRAM macros, for 943 ps
 at SS, 0.63 V, 100 C.
 
-![Routed oilbird_rsv of run 10, rebuilt unchanged by run 11: the staging and bitmap SRAMs along the north edge, the tile lists in the west column, the signal pins on the south and west edges](runs/pictures/final-small.png)
+![Routed oilbird_rsv of run 13: the staging and bitmap SRAMs along the north edge, the tile lists in the west column, the signal pins on the south and west edges](runs/pictures/final-small.png)
 
-The picture is `make picture-final`'s 64-colour copy of run 10's final
-layout of stepping A0, whose layout run 11 rebuilt byte for byte.
+The picture is `make picture-final`'s 64-colour copy of run 13's final
+layout of stepping A0.
 
-The latest release is 1.2 (`d5dde8e`, run 11), which follows release 1.1
-(run 10) and release 1.0 (run 9, `eedd4ca`). The sign-off command gives
-SIGNOFF PASS on both steppings, in their sign-off and release runs. The
-design is not signed off, because the project's own figures miss the
-specification's gpu_clk skew by 1.5 ps (see Status). This commit adds to
-release 1.2's flow a scan order by clock arrival and a setup margin in
-hold repair, which have been through the flow only up to detailed
-routing (run 12, `runs/hold-recovery.rst`), so every figure below is still run
-11's.
+This commit is release 1.3 (run 13, `runs/release-1.3.rst`), which
+follows release 1.2 (`d5dde8e`, run 11), release 1.1 (run 10) and
+release 1.0 (run 9, `eedd4ca`). The sign-off command gives SIGNOFF PASS on both steppings in their sign-off and release runs, and the project's own design figures pass on both, so both steppings are signed off at this commit.
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-run 11 (`runs/release-1.2.rst`, `runs/index.rst`), which built both
+run 13 (`runs/release-1.3.rst`, `runs/index.rst`), which built both
 steppings in an empty build folder from a fresh clone of commit
-`6127380`, where one `make signoff` ran both steppings' sign-off and the
-project's scripts. Its databases are byte-identical to run 10's, whose
-stages read the same inputs. The
-function figures (bench, coverage, mutants) are those of each stepping's
-sign-off run.
+`8221a47`, moved to `1b9a856` before its clock tree stage, where one
+`make signoff` ran both steppings' sign-off and the project's scripts.
+Against run 11 it adds the scan order by clock arrival, a setup margin
+in hold repair and a setup check in the repair stage's scan swaps
+(`runs/hold-recovery.rst`). The function figures (bench, coverage,
+mutants) are those of each stepping's sign-off run.
 
-| Target | Specification | A0 (run 11) | B0 (run 11) |
+| Target | Specification | A0 (run 13) | B0 (run 13) |
 |---|---|---|---|
-| gpu_clk setup at SS, 943 ps | WNS >= 0 at sign-off | +27.1 ps, every mode and corner met | +24.7 ps, every mode and corner met |
-| Hold | >= 0 at sign-off | +0.2 ps at FF, every mode and corner met | +0.4 ps at FF, every mode and corner met |
+| gpu_clk setup at SS, 943 ps | WNS >= 0 at sign-off | +29.0 ps, every mode and corner met (run 11: +27.1 ps) | +29.0 ps, every mode and corner met (run 11: +24.7 ps) |
+| Hold | >= 0 at sign-off | +3.3 ps at FF, every mode and corner met (run 11: +0.2 ps) | +2.9 ps at FF, every mode and corner met (run 11: +0.4 ps) |
 | Throughput, tile_cycles x lanes / 256 | at most 1.05 | tile_rate 1.0003 (64.02 cycles a tile, LANES = 4) | tile_rate 1.0003 (64.02 cycles a tile), with the two-slot read rule |
 | Throughput at LANES = 8 | at most 1.05 | 1.009 (32.29 cycles a tile), `make bench-lanes8` at `dd7f18d` | not run |
 | Cells | about 50,000 (estimate), limit 100,000 | 93,672 after synthesis (flat), the planned size | 93,574 for the patched RTL (the reference of equiv); no cell added to A0 |
 | Die area | at most 36,900 um2 | 36,894 um2 (269.514 x 136.890 um) | the same die |
-| SLVT share of cells | at most 32% | 10.27% after routing | 10.27% |
-| Utilization | 52% at the floorplan, at most 60% later | 51.71% at the floorplan, 56.39% after routing | 56.39%, as A0 |
-| Scan | 16 gpu_clk chains of equal length, one ref_clk chain | 16 x 1,109 to 1,110 flops, 1 x 130; shift passes on all 17 | the same chains; shift passes on all 17 |
-| Spare cells | 1.5% to 2.5% of cell area | 1.81% (2,128 cells, 304 flops) | 47 of them taken, 1,930 left (`runs/b0-spare-cells.txt`) |
-| Routing | no overflow, no marker, signals on M2 to M7 | overflow 0, no marker | no marker; 103 nets rerouted (102 touched by the change, one freed for a marker), no other wire changed, clock trunks' rule spacing kept |
+| Cell area | reported | 14,068 um2 on the final database (run 11: 14,549 um2) | 14,068 um2, as A0 (spares are A0's cells) |
+| Hold buffers | reported | 2,697, 275 um2, 0.34 mW (run 11: 7,420, 758 um2, 0.47 mW), `make hold-buffers` | as A0 |
+| SLVT share of cells | at most 32% | 10.81% after routing | 10.81% |
+| Utilization | 52% at the floorplan, at most 60% later | 51.71% at the floorplan, 54.54% after routing | 54.54%, as A0 |
+| Scan | 16 gpu_clk chains of equal length, one ref_clk chain | 16 x 1,109 to 1,110 flops, 1 x 130, shift order by clock arrival; shift passes on all 17 | the same chains; shift passes on all 17 |
+| Spare cells | 1.5% to 2.5% of cell area | 1.87% (2,128 cells, 304 flops) | 47 of them taken, 1,930 left (`runs/b0-spare-cells.txt`) |
+| Routing | no overflow, no marker, signals on M2 to M7 | overflow 0, no marker, 593,404 um (run 11: 574,189 um) | no marker; 103 nets rerouted (102 touched by the change, one freed for a marker), no other wire changed, clock trunks' rule spacing kept; 595,190 um |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 100% and 100%, one exclusion (12 runs) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
 | Four-state reset check | no unknown control output after reset | passes on the synthesized netlist | passes on the patched synthesis |
-| Power on the sustained workload | reported | 88.85 mW | 88.85 mW |
-| Static IR drop | at most 3% a rail | VDD 0.79%, VSS 2.18% | VDD 0.79%, VSS 2.18% |
+| Power on the sustained workload | reported | 88.83 mW (run 11: 88.85 mW) | 88.83 mW (run 11: 88.85 mW) |
+| Static IR drop | at most 3% a rail | VDD 0.82%, VSS 2.18% (run 11: 0.79%, 2.18%) | VDD 0.82%, VSS 2.18% |
 | DRC, LVS | clean | both pass | both pass |
 | Gate-level simulation | every run on both netlists | 20 of 20 | 24 of 24 |
 | Equivalence | final = synthesized netlist = RTL | equiv and rtl pass | equiv (B0 netlist against the patched synthesis) and rtl (against the patched RTL) pass |
 | Frozen layers (B0) | placement, base layers, pins, pin order, outline and clock tree as A0's | does not apply | frozen passes: 0 changes to ports, placement, base layers, pins, pin order, outline, clock tree, V7 to M9 |
 | Spare and tie cells a change (B0) | at most 30 | does not apply | 26 (read rule), 21 (error flag) |
-| Clock tree | clock-pin slew at most 60 ps at TT, port registers in the skew window | slew 49.0 ps at TT, port registers within 23.6 ps at SS | slew 49.0 ps at TT, port registers within 23.6 ps at SS |
-| Clock skew (own script) | at most 47 ps, south port registers 30 ps | gpu_clk 48.5 ps, misses; south 24.3 ps; ref_clk 16.0 ps | gpu_clk 48.5 ps, misses; south 24.3 ps; ref_clk 16.0 ps |
+| Clock tree | clock-pin slew at most 60 ps at TT, port registers in the skew window | slew 44.9 ps at TT, port registers within 23.2 ps at SS | slew 44.9 ps at TT, port registers within 23.3 ps at SS |
+| Clock skew (own script) | at most 47 ps, south port registers 30 ps | gpu_clk 46.3 ps, south 26.1 ps, ref_clk 16.3 ps (run 11: gpu_clk 48.5 ps, missed) | gpu_clk 46.3 ps, south 25.8 ps, ref_clk 16.3 ps |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 passed | SIGNOFF PASS: 29 passed |
 | Release run (`--release`) | SIGNOFF PASS | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 30 passed |
 
 ## Status
 
-The design is not signed off. Closed at this commit:
+Both steppings are signed off (run 13). Closed at this commit:
 - Specification, interface, unit interfaces, test plan, protocol model,
   design review table and integration notes (`doc/`).
 - Murphi models of the write, response, bitmap and fence protocol
@@ -83,24 +80,30 @@ The design is not signed off. Closed at this commit:
 - The flow from synthesis to GDS with a repair stage of flavour swaps on
   the routed database, the B0 metal-only stage from spare and tie cells,
   and the hand-off views of both steppings (`make handoff`).
-- Run 11 of A0 meets setup (+27.1 ps) and hold (+0.2 ps) in every mode
-  and corner, meets the clock-pin slew (49.0 ps at TT), routes with no
+- Run 13 of A0 meets setup (+29.0 ps) and hold (+3.3 ps) in every mode
+  and corner, meets the clock-pin slew (44.9 ps at TT), routes with no
   marker, and passes drc, lvs, electrical, equiv, rtl, gatesim, coverage,
   mutants, power, ir and the goals. Its sign-off gives SIGNOFF PASS with
   28 checks passed, and its release run SIGNOFF PASS with 29.
-- Power on the sustained workload 88.85 mW, and static IR drop within 3%
-  on both rails (VDD 0.79%, VSS 2.18%), from the sign-off command's own
-  power and ir checks on run 11. The analysis takes 4.1 mW for each
-  256x128 macro and each 64x28 list's Liberty power (2.98 mW, against
-  the requirement's 1 mW), as section 4.2 of the specification says.
-- The south port registers' skew (24.3 ps against 30 ps) and ref_clk skew
-  (16.0 ps against 47 ps) on run 11.
-- Stepping B0 built on run 11's A0 database. Its sign-off gives SIGNOFF
-  PASS with 29 checks passed, frozen finds no change to placement, base
-  layers, pins, outline or clock tree, 26 and 21 spare and tie cells
-  serve the two changes, the rerouted wires keep the clock trunks' rule
-  spacing, and scan shift, the reset check and spare count pass on it.
-  Its function checks run in CI.
+- Power on the sustained workload 88.83 mW (run 11: 88.85 mW), and static
+  IR drop within 3% on both rails (VDD 0.82%, VSS 2.18%), from the
+  sign-off command's own power and ir checks on run 13. The analysis
+  takes 4.1 mW for each 256x128 macro and each 64x28 list's Liberty power
+  (2.98 mW, against the requirement's 1 mW), as section 4.2 of the
+  specification says.
+- The project's design figures on run 13 pass all 24, among them the
+  gpu_clk skew (46.3 ps against 47 ps), the south port registers' skew
+  (26.1 ps against 30 ps) and the ref_clk skew (16.3 ps against 47 ps).
+- Hold buffers: 2,697 in run 13 against run 11's 7,420 (275 um2 against
+  758 um2, 0.34 mW against 0.47 mW of the workload power), counted by
+  `make hold-buffers`. Scan shift hops need 542 (run 11: 5,397) since
+  the clock tree stage orders each chain by clock arrival
+  (`runs/hold-recovery.rst`, `runs/release-1.3.rst`, section 3).
+- Stepping B0 built on run 13's A0 database. Its sign-off gives SIGNOFF
+  PASS with 29 checks passed and its release run SIGNOFF PASS with 30;
+  frozen finds no change, 26 and 21 spare and tie cells serve the two
+  changes, and scan shift, the reset check, figures and spare count pass
+  on it. Its function checks run in CI.
 - The Murphi message model checks the B0 hold with an invariant that no
   tile of the younger pass leaves its list while the older pass on its
   surface waits for its fence's response. `make model` finds no error
@@ -112,36 +115,29 @@ The design is not signed off. Closed at this commit:
   (run 11's record, section 7).
 
 Open:
-- gpu_clk skew 48.5 ps against 47 ps by `make figures` on run 11 (run 9:
-  48.6 ps, run 7: 56.5 ps), after three changes of the clock tree, the
-  last the delay buffers between the clock gates and the tree. The group
-  means now lie within 19 ps, and the miss comes from the spread inside
-  the gated subtrees (35.6 ps under one staging entry's gate). Sign-off's
-  own port-skew window passes with 23.6 ps. Listed in `signoff/pending`
-  under the figures key.
-- Hold at FF has 0.2 ps of margin on A0 and 0.4 ps on B0, on a scan input
-  port into the first flop of chain 9.
-- Hold repair leaves 7,420 hold buffers in run 11 (757.6 um2, 0.47 mW of
-  the 88.85 mW), counted by `make hold-buffers`: 5,397 for scan shift
-  hops, 1,452 for xb_rsp input registers, 493 register to register, 78
-  for other port registers and none for SRAM inputs
-  (`runs/hold-recovery.rst`, section 1).
-- Run 12, with the chains reordered by clock arrival at the clock tree
-  stage, had 2,697 hold buffers at global route against run 11's 7,420,
-  with 2.3% more global-route wire and -2.3 ps of setup at that stage
-  (run 11: +0.3 ps), and routed with no violation and 3.3% more wire
-  (593,404 um). Its repair stage then ended at 0.0 ps of setup (run 11:
-  +27.1 ps), after swapping the bitmap SRAMs' clock tap cells to SLVT
-  to fix their hold. Its sign-off of both steppings, release runs and
-  power are not done, so the change is not released.
-  A branch of its own for the south port registers and clones of the
-  widely spread clock gates were tried at the clock tree stage and not
-  taken (section 3 of the same record).
+- The gpu_clk skew meets 47 ps by 0.7 ps only. The tree is run 11's, and
+  the 2.2 ps gained came after the tree stage, from a cause that was not
+  traced, so a later run can lose it (`runs/release-1.3.rst`, section 4).
+- Power fell by 0.023 mW only (0.03%): the hold buffers take 0.12 mW
+  less, but the chains' longer hops add 3.3% of wire, on which switching
+  and clock power rose by 0.04 mW. The worst VDD drop rose from 0.79% to
+  0.82%, at a bitmap SRAM clock tap buffer that the repair stage makes
+  SLVT; the worst rail (VSS, 2.18%) is unchanged.
+- 1,452 hold buffers stay in front of the xb_rsp input registers (0.26
+  mW), from the derates, uncertainty and margin at a register clocked at
+  the mean. A branch of its own for the south port registers and clones
+  of the widely spread clock gates were tried at the clock tree stage and
+  not taken (`runs/hold-recovery.rst`, section 3). Run 13's worst setup
+  path still ends in two hold buffers on a D-pin path that a short path
+  shares.
+- The register-to-register hold buffers rose from 493 to 621 with the
+  setup margin in hold repair; its effect was not separated from that of
+  the scan order.
 - The rule of two free staging slots has no property in the message
   model, because the model also passes with one, so it rests on the B0
   testbench runs (protocol model, section 8).
-- `make handoff` was not run on run 11; its views come from run 10,
-  whose databases are identical.
+- `make handoff` was not run on run 13. The last hand-off views were
+  built from run 10, whose layout run 11 repeated and run 13 does not.
 
 The block is flat, so no flat-timing script across levels is needed.
 
@@ -185,12 +181,13 @@ row starts with `tool:` and names the project's own check that stands in;
 where a locked limit misstates the specification, the row starts with
 `limit:`.
 
-`make signoff` rebuilds every result from a clean checkout to GDS (one
-to one and a half hours for A0 in runs 10 and 11, half or more of it in
-detailed routing on 12 threads), checks the bump points of the sign-off configuration against
+`make signoff` rebuilds every result from a clean checkout to GDS (3 h
+15 min for A0 in run 13 on a shared machine, one to one and a half hours
+in runs 10 and 11, half or more of it in detailed routing on 12
+threads), checks the bump points of the sign-off configuration against
 the grid, runs the whole sign-off command and then the project's own
 scripts, and then does the same for stepping B0 (`make b0-signoff`),
-which it builds from A0's final database in about 15 minutes. It fails if
+which it builds from A0's final database in 15 to 40 minutes. It fails if
 any step does, and runs outside CI.
 
 Other targets:
@@ -205,7 +202,7 @@ Other targets:
 | `make b0-final` | Stepping B0 from A0's final database, in `build/oilbird_rsv_b0/` |
 | `make b0-signoff` | B0's sign-off and the project's scripts on it |
 | `make b0-spare-list` | Writes `runs/b0-spare-cells.txt` from B0's database |
-| `make script-tests` | The spare count, the B0 splice check and the B0 rule-spacing check on bad inputs |
+| `make script-tests` | The spare count, the hold-buffer count's power table, the excerpt writer of the run records, the B0 splice check and the B0 rule-spacing check, each on a bad input |
 | `make scan-shift` | Shift simulation through all 17 chains (`SCAN_STAGE` picks the database) |
 | `make xprop` | Four-state reset check of the control outputs (Icarus) |
 | `make figures` | Utilization, SLVT and spare share, chains, clock skew and insertion (`STAGE`) |
