@@ -6,7 +6,7 @@
 CHECK_DIR    := $(BUILD)/checks
 MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
 
-.PHONY: scan-shift xprop rtl-lockstep figures input-drivers hold-buffers
+.PHONY: scan-shift xprop rtl-lockstep figures input-drivers hold-buffers skew-trace
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
@@ -85,3 +85,20 @@ hold-buffers: $(RUN_DIR)/$(HOLD_STAGE).odb
 		$(if $(filter 9_final,$(HOLD_STAGE)),--spef $(SIGNOFF_OUT)/parasitics/FF.spef \
 			--power $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json) \
 		--work $(CHECK_DIR)/hold_buffers/$(HOLD_STAGE) --threads $(THREADS)
+
+# ----------------------------------------------------------------------
+# Ends of the gpu_clk skew figure in two runs
+# ----------------------------------------------------------------------
+
+# SKEW_BEFORE and SKEW_AFTER name a run and its database, as NAME=PATH
+SKEW_BEFORE ?=
+SKEW_AFTER  ?= this=$(RUN_DIR)/9_final.odb
+SKEW_WORK   ?= $(BUILD)/skew_trace
+SKEW_THREADS := 3
+
+skew-trace:
+	python3 scripts/skew_trace.py \
+		--before  $(SKEW_BEFORE) \
+		--after   $(SKEW_AFTER) \
+		--work    $(SKEW_WORK) \
+		--threads $(SKEW_THREADS)
