@@ -46,6 +46,13 @@ script-tests:
 		| grep -q "FAIL .*unparsed line" || { echo "hold_buffers.py read a power row without its total"; exit 1; }
 	@! python3 scripts/run_excerpts.py paths tests/cases/run_excerpts_no_path "bad input" > /dev/null 2>&1 \
 		|| { echo "run_excerpts.py wrote an excerpt from a report without a path"; exit 1; }
+	@mkdir -p $(BUILD)
+	@! python3 scripts/handoff_manifest.py --run test --commit none --out $(BUILD)/manifest_test.txt \
+		--chains tests/cases/handoff_manifest_unchecked/scan_chains.txt \
+		a0=tests/cases/handoff_manifest_unchecked:tests/cases/handoff_manifest_unchecked > /dev/null 2>&1 \
+		|| { echo "handoff_manifest.py passed a hand-off folder with a failed check"; exit 1; }
+	@grep -q "oilbird_rsv.lef .*FAILED abstract read back" $(BUILD)/manifest_test.txt \
+		|| { echo "handoff_manifest.py did not list the abstract's failed read-back"; exit 1; }
 	python3 tests/b0_splice_unwired.py
 	python3 tests/b0_rule_spacing.py
 

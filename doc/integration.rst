@@ -548,8 +548,8 @@ File                              Content                                      C
 ``oilbird_rsv_ff.lib``            Timing model, functional mode                FF, 0.77 V, 0 C
 ``oilbird_rsv.v``                 Netlist without taps, fill and decap         All
 ``oilbird_rsv.spef``              Extracted parasitics of the netlist          SS and FF
-``oilbird_rsv_func.sdc``          Functional constraints                       SS and FF
-``oilbird_rsv_scan_shift.sdc``    Scan shift constraints                       SS and FF
+``oilbird_rsv_func_*.sdc``        Functional constraints, one per corner       SS, TT and FF
+``oilbird_rsv_scan_shift_*.sdc``  Scan shift constraints, one per corner       SS, TT and FF
 ================================  ===========================================  ==================
 
 The chain list (``scan_chains.txt``) stays in A0's run folder
@@ -559,11 +559,49 @@ repository as committed, and B0's list of spare cells used and left is
 the committed file ``runs/b0-spare-cells.txt``, written from B0's
 database by ``make b0-spare-list``.
 
-Each timing model is written in a session that loads its corner alone.
-The timing models carry no derate and hold ``scan_en`` and ``test_mode``
-low, so scan shift is timed on the netlist and parasitics with its own
-constraints. VDD and VSS appear in the models as inputs without arcs. The
+Each timing model is written in a session that loads its corner alone,
+with the RVT views that the repair stage's cell swaps need. It is written
+from the functional constraints less the input driving cell, the output
+load and the derates, so the models carry no derate and take their port
+environment from the top. They hold ``scan_en`` and ``test_mode`` low, so
+scan shift is timed on the netlist and parasitics with its own
+constraints. An output's clock-to-output arc holds the late delay only,
+which the top also takes as the early one. Hold on paths from the block's
+outputs must therefore be timed on the netlist and parasitics, not on the
+models. VDD and VSS appear in the models as inputs without arcs. The
 GDS holds the SRAM macros as empty cells, because the kit gives them as
-abstracts only. Both constraint files source ``/opt/signoff/sdc.tcl``,
-installed with the sign-off command, whose procedures give the mean clock
-arrival that the port budgets count from.
+abstracts only.
+
+The constraint files are written from ``constraints/func.sdc`` and
+``constraints/scan_shift.sdc``, which sign-off reads. These count the port
+budgets from the register nearest each clock's mean arrival, which the
+sign-off helper ``/opt/signoff/sdc.tcl`` picks in the session that reads
+them, and it picks another register at each corner. Each hand-off file
+(``oilbird_rsv_func_ss.sdc`` for example) names the register that its
+mode and corner pick on the final database with sign-off's parasitics,
+sets propagated clocks and sources no file. It is meant for that corner's
+libraries and parasitics only. Its header names the database and the
+parasitics that it was written from. The registers are picked with the
+SEQ views that sign-off reads, in which the first CLK to GCLK fall arc of
+each clock gate has no condition. With the kit's own views the picks in
+scan shift differ from sign-off's.
+
+``make handoff`` must follow ``make signoff``, because it reads sign-off's
+parasitics and checks each pick against the register that sign-off's own
+session used. It then times the SS and FF files and their source files on
+the final database with sign-off's parasitics, and fails on any difference
+in worst setup or hold slack, in any endpoint's slack, or in the number of
+constrained or unconstrained endpoints. The table is kept in
+``handoff_work/sdc_check.txt`` of each run folder. ``make
+handoff-sdc-refusal`` moves one port budget of A0's functional SS file by
+10 ps and shows the check refusing the copy.
+
+A model is handed over only after its port timing has been compared with
+the block's own. The block is timed flat on the hand-off database and
+parasitics, and the model through a wrapper holding one instance of it,
+both under the model's constraints with 0 ps port delays, no clock
+uncertainty and 4 fF on every output. Setup, hold and late
+clock-to-output at every port of the crossbar, AXI and command
+interfaces must agree within 2.0 ps, or ``make handoff`` fails. ``make
+handoff-model-test`` shows the check refusing A0's SS model after one
+setup value has been moved by 5 ps.

@@ -848,19 +848,19 @@ empty or unreadable, or whose pins differ from the abstract's.
 
 The hand-off files of each stepping are listed below.
 
-==============================  ===========================================  ==================
-File                            Content                                      Corner
-==============================  ===========================================  ==================
-``oilbird_rsv.odb``             Final database                               All
-``oilbird_rsv.gds``             Layout, a copy of the final GDS              All
-``oilbird_rsv.lef``             Abstract with pins and obstructions          All
-``oilbird_rsv_ss.lib``          Timing model, functional mode                SS, 0.63 V, 100 C
-``oilbird_rsv_ff.lib``          Timing model, functional mode                FF, 0.77 V, 0 C
-``oilbird_rsv.v``               Netlist without taps, fill and decap         All
-``oilbird_rsv.spef``            Extracted parasitics of the netlist          SS and FF
-``oilbird_rsv_func.sdc``        Functional constraints                       SS and FF
-``oilbird_rsv_scan_shift.sdc``  Scan shift constraints                       SS and FF
-==============================  ===========================================  ==================
+================================  ===========================================  ==================
+File                              Content                                      Corner
+================================  ===========================================  ==================
+``oilbird_rsv.odb``               Final database                               All
+``oilbird_rsv.gds``               Layout, a copy of the final GDS              All
+``oilbird_rsv.lef``               Abstract with pins and obstructions          All
+``oilbird_rsv_ss.lib``            Timing model, functional mode                SS, 0.63 V, 100 C
+``oilbird_rsv_ff.lib``            Timing model, functional mode                FF, 0.77 V, 0 C
+``oilbird_rsv.v``                 Netlist without taps, fill and decap         All
+``oilbird_rsv.spef``              Extracted parasitics of the netlist          SS and FF
+``oilbird_rsv_func_*.sdc``        Functional constraints, one per corner       SS, TT and FF
+``oilbird_rsv_scan_shift_*.sdc``  Scan shift constraints, one per corner       SS, TT and FF
+================================  ===========================================  ==================
 
 The abstract obstructs the whole block on M1 to M7. Above M7 the block
 holds only its supply grid. The M9 straps are the VDD and VSS pins, and the
@@ -878,6 +878,12 @@ the SRAMs' extra 5% inside the block is not covered. ``scan_en`` and
 ``test_mode`` are held low, so scan shift is timed on the netlist and SPEF
 with its own constraints. VDD and VSS appear in the models as inputs
 without arcs. The GDS holds the SRAM macros as empty cells, because the kit
-gives them as abstracts only. Both constraint files source
-``/opt/signoff/sdc.tcl``, whose procedures give the mean clock arrival that
-the port budgets count from.
+gives them as abstracts only.
+
+The port budgets in ``constraints/`` count from the register nearest each
+clock's mean arrival, which the sign-off helper picks anew in every session
+and differently at each corner. Each hand-off constraint file therefore
+holds one mode at one corner, with the register that sign-off picked there
+written in by name, and sources no file. ``make handoff`` times the SS and
+FF files against their sources with sign-off's parasitics and fails on any
+difference, as the Oilbird-RSV integration notes describe in section 11.

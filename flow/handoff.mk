@@ -5,8 +5,14 @@
 
 HANDOFF_INPUTS := flow/handoff.tcl flow/load.tcl flow/settings.tcl flow/route_settings.tcl
 
-handoff_files = $(addprefix $(1)/handoff/$(DESIGN),.odb .gds .lef _ss.lib _ff.lib .v .spef \
-                _func.sdc _scan_shift.sdc)
+HANDOFF_MODES   := func scan_shift
+HANDOFF_CORNERS := SS TT FF
+handoff_corner   = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+handoff_sdc      = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                   $(1)/handoff/$(DESIGN)_$(mode)_$(call handoff_corner,$(corner)).sdc))
+
+handoff_files = $(addprefix $(1)/handoff/$(DESIGN),.odb .gds .lef _ss.lib _ff.lib .v .spef) \
+                $(call handoff_sdc,$(1))
 
 .PHONY: handoff handoff-a0 handoff-b0
 
@@ -21,6 +27,33 @@ define handoff_session
 		$(OPENROAD) flow/handoff.tcl > $(2)/logs/handoff_$(1).log 2>&1 \
 		|| { tail -n 20 $(2)/logs/handoff_$(1).log | cut -c1-300; exit 1; }
 	@grep -E "Elapsed|Maximum resident" $(2)/logs/handoff_$(1).time | sed 's/^\s*/  /'
+endef
+
+# ----------------------------------------------------------------------
+# Timing model check
+# ----------------------------------------------------------------------
+
+MODEL_CHECK_INPUTS := flow/model_check.tcl scripts/model_check.py
+
+# Session name, run folder, further variables
+define model_check_session
+	@echo "running handoff $(1) in $(2)"
+	@RUN_DIR=$(2) HANDOFF_DIR=$(2)/handoff FLOW_SDC=$(2)/handoff_work/func_model.sdc THREADS=$(THREADS) $(3) \
+		/usr/bin/time -v -o $(2)/logs/handoff_$(1).time \
+		$(OPENROAD) flow/model_check.tcl > $(2)/logs/handoff_$(1).log 2>&1 \
+		|| { tail -n 20 $(2)/logs/handoff_$(1).log | cut -c1-300; exit 1; }
+	@grep -E "Elapsed|Maximum resident" $(2)/logs/handoff_$(1).time | sed 's/^\s*/  /'
+endef
+
+# Run folder, corner, suffix, model file, name of the run. The model is
+# timed through the wrapper that the block's session wrote, and its port
+# table is compared with the block's.
+define model_check
+	$(call model_check_session,model_$(5),$(1),MODEL_CHECK_SIDE=model HANDOFF_CORNER=$(2) MODEL_FILE=$(4) \
+		MODEL_WRAPPER=$(1)/handoff_work/model_$(3)_wrapper.v MODEL_CHECK_TABLE=$(1)/handoff_work/model_$(5)_model.tsv)
+	@python3 scripts/model_check.py --label "$(notdir $(4))" $(6) \
+		$(1)/handoff_work/model_$(3)_block.tsv $(1)/handoff_work/model_$(5)_model.tsv \
+		> $(1)/handoff_work/model_$(5)_check.txt; status=$$?; cat $(1)/handoff_work/model_$(5)_check.txt; exit $$status
 endef
 
 define copy_checked
@@ -55,43 +88,68 @@ $(2)/handoff/$(DESIGN).odb: $(2)/9_final.gds
 
 $(2)/handoff/$(DESIGN).gds: $(2)/9_final.gds
 	$$(call copy_checked,$$<)
-	@$$(PYTHON_EXE) -c '$$(GDS_CHECK)' $$@
+	@mkdir -p $(2)/logs
+	@$$(PYTHON_EXE) -c '$$(GDS_CHECK)' $$@ > $(2)/logs/handoff_gds.log 2>&1 \
+		|| { cat $(2)/logs/handoff_gds.log; exit 1; }
+	@cat $(2)/logs/handoff_gds.log
 
 $(2)/handoff/$(DESIGN).lef: $(2)/handoff/$(DESIGN).odb $(HANDOFF_INPUTS)
 	$$(call handoff_session,abstract,$(2),HANDOFF_VIEW=abstract)
 	$$(call handoff_session,check_abstract,$(2),HANDOFF_VIEW=check_abstract)
 
-# The models' constraints drop the input driving cell, because the model
-# would add its delay to every arc. The copy stays in the build tree.
+# The models' constraints drop the input driving cell and the output
+# load, because the model would count them into every arc and the top
+# adds its own, and the derates, which write_timing_model leaves out of
+# the arcs. With the 4 fF load kept, run 13's SS model gave every output
+# 8 to 12 ps too late. The model check times the block under the same
+# file. The copy stays in the build tree.
 $(2)/handoff_work/func_model.sdc: constraints/func.sdc
 	@mkdir -p $$(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
-	@! grep -q set_driving_cell $$@ || { echo "$$@ still sets a driving cell"; rm $$@; exit 1; }
+	sed -e '/^[[:space:]]*set_driving_cell/d' -e '/^[[:space:]]*set_load/d' \
+		-e '/^[[:space:]]*set_timing_derate/d' $$< > $$@
+	@! grep -q -e set_driving_cell -e set_load -e set_timing_derate $$@ \
+		|| { echo "$$@ still sets a driving cell, a load or a derate"; rm $$@; exit 1; }
 
-# Timing models
-$(2)/handoff/$(DESIGN)_ss.lib: $(2)/handoff/$(DESIGN).odb $(2)/handoff/$(DESIGN).spef \
-                               $(2)/handoff_work/func_model.sdc $(2)/handoff/$(DESIGN).lef $(HANDOFF_INPUTS)
-	$$(call handoff_session,timing_slow,$(2),HANDOFF_VIEW=timing HANDOFF_CORNER=slow FLOW_SDC=$(2)/handoff_work/func_model.sdc)
-	$$(call handoff_session,check_timing_slow,$(2),HANDOFF_VIEW=check_timing HANDOFF_CORNER=slow)
+# Timing models. Each is written and read back in the work folder and
+# handed over only when its port timing matches the block's own, timed
+# flat in a separate session, which also writes the model's wrapper.
+$(2)/handoff_work/$(DESIGN)_ss.lib: $(2)/handoff/$(DESIGN).odb $(2)/handoff/$(DESIGN).spef \
+                                    $(2)/handoff_work/func_model.sdc $(2)/handoff/$(DESIGN).lef $(HANDOFF_INPUTS)
+	$$(call handoff_session,timing_slow,$(2),HANDOFF_VIEW=timing HANDOFF_CORNER=slow MODEL_FILE=$$@ \
+		FLOW_SDC=$(2)/handoff_work/func_model.sdc)
+	$$(call handoff_session,check_timing_slow,$(2),HANDOFF_VIEW=check_timing HANDOFF_CORNER=slow MODEL_FILE=$$@)
 
-$(2)/handoff/$(DESIGN)_ff.lib: $(2)/handoff/$(DESIGN).odb $(2)/handoff/$(DESIGN).spef \
-                               $(2)/handoff_work/func_model.sdc $(2)/handoff/$(DESIGN).lef $(HANDOFF_INPUTS)
-	$$(call handoff_session,timing_fast,$(2),HANDOFF_VIEW=timing HANDOFF_CORNER=fast FLOW_SDC=$(2)/handoff_work/func_model.sdc)
-	$$(call handoff_session,check_timing_fast,$(2),HANDOFF_VIEW=check_timing HANDOFF_CORNER=fast)
+$(2)/handoff_work/$(DESIGN)_ff.lib: $(2)/handoff/$(DESIGN).odb $(2)/handoff/$(DESIGN).spef \
+                                    $(2)/handoff_work/func_model.sdc $(2)/handoff/$(DESIGN).lef $(HANDOFF_INPUTS)
+	$$(call handoff_session,timing_fast,$(2),HANDOFF_VIEW=timing HANDOFF_CORNER=fast MODEL_FILE=$$@ \
+		FLOW_SDC=$(2)/handoff_work/func_model.sdc)
+	$$(call handoff_session,check_timing_fast,$(2),HANDOFF_VIEW=check_timing HANDOFF_CORNER=fast MODEL_FILE=$$@)
+
+$(2)/handoff_work/model_ss_block.tsv: $(2)/handoff/$(DESIGN).odb $(2)/handoff/$(DESIGN).spef \
+                                      $(2)/handoff_work/func_model.sdc $(MODEL_CHECK_INPUTS)
+	$$(call model_check_session,model_block_slow,$(2),MODEL_CHECK_SIDE=block HANDOFF_CORNER=slow \
+		MODEL_WRAPPER=$(2)/handoff_work/model_ss_wrapper.v MODEL_CHECK_TABLE=$$@)
+
+$(2)/handoff_work/model_ff_block.tsv: $(2)/handoff/$(DESIGN).odb $(2)/handoff/$(DESIGN).spef \
+                                      $(2)/handoff_work/func_model.sdc $(MODEL_CHECK_INPUTS)
+	$$(call model_check_session,model_block_fast,$(2),MODEL_CHECK_SIDE=block HANDOFF_CORNER=fast \
+		MODEL_WRAPPER=$(2)/handoff_work/model_ff_wrapper.v MODEL_CHECK_TABLE=$$@)
+
+$(2)/handoff/$(DESIGN)_ss.lib: $(2)/handoff_work/$(DESIGN)_ss.lib $(2)/handoff_work/model_ss_block.tsv $(MODEL_CHECK_INPUTS)
+	$$(call model_check,$(2),slow,ss,$$<,ss)
+	$$(call copy_checked,$$<)
+
+$(2)/handoff/$(DESIGN)_ff.lib: $(2)/handoff_work/$(DESIGN)_ff.lib $(2)/handoff_work/model_ff_block.tsv $(MODEL_CHECK_INPUTS)
+	$$(call model_check,$(2),fast,ff,$$<,ff)
+	$$(call copy_checked,$$<)
 
 # Parasitics and constraints
 $(2)/handoff/$(DESIGN).spef: $(2)/9_final.gds
 	$$(call copy_checked,$(2)/9_final.spef)
 
-$(2)/handoff/$(DESIGN)_func.sdc: constraints/func.sdc
-	$$(call copy_checked,$$<)
-
-$(2)/handoff/$(DESIGN)_scan_shift.sdc: constraints/scan_shift.sdc
-	$$(call copy_checked,$$<)
-
-# The netlist's check also reads the parasitics and both constraint files
+# The netlist's check also reads the parasitics and the constraint files
 $(2)/handoff/$(DESIGN).v: $(2)/handoff/$(DESIGN).odb $(2)/handoff/$(DESIGN).lef $(2)/handoff/$(DESIGN).spef \
-                          $(2)/handoff/$(DESIGN)_func.sdc $(2)/handoff/$(DESIGN)_scan_shift.sdc $(HANDOFF_INPUTS)
+                          $(call handoff_sdc,$(2)) $(HANDOFF_INPUTS)
 	$$(call handoff_session,netlist,$(2),HANDOFF_VIEW=netlist)
 	$$(call handoff_session,check_netlist,$(2),HANDOFF_VIEW=check_netlist)
 
@@ -107,3 +165,147 @@ endef
 # instead rebuild A0's stages there.
 $(eval $(call handoff_views,a0,$(RUN_DIR),RUN_DIR))
 $(eval $(call handoff_views,b0,$(BUILD)/$(DESIGN)_b0,B0_RUN_DIR))
+
+# ----------------------------------------------------------------------
+# Timing model check on an edited model
+# ----------------------------------------------------------------------
+
+# The check must pass cmd_valid's rising setup in A0's SS model and
+# refuse it after the edit below, which moves it by 5 ps.
+MODEL_TEST_WORK := $(RUN_DIR)/handoff_work
+MODEL_EDITED    := $(MODEL_TEST_WORK)/$(DESIGN)_ss_edited.lib
+MODEL_EDIT      := /pin\("cmd_valid"\)/ { pin = 1 } \
+                   pin && /setup_rising/ { setup = 1 } \
+                   setup && /values\(/ { match($$0, /-?[0-9.]+/); \
+                       $$0 = substr($$0, 1, RSTART - 1) (substr($$0, RSTART, RLENGTH) + 5) substr($$0, RSTART + RLENGTH); \
+                       pin = setup = 0 } \
+                   { print }
+
+.PHONY: handoff-model-test
+
+handoff-model-test: $(MODEL_TEST_WORK)/$(DESIGN)_ss.lib $(MODEL_TEST_WORK)/model_ss_block.tsv $(MODEL_CHECK_INPUTS)
+	awk '$(MODEL_EDIT)' $< > $(MODEL_EDITED)
+	@diff $< $(MODEL_EDITED) | grep -c '^>' | grep -qx 1 || { echo "the edit did not change exactly one line"; exit 1; }
+	$(call model_check_session,model_ss_unedited,$(RUN_DIR),MODEL_CHECK_SIDE=model HANDOFF_CORNER=slow \
+		MODEL_FILE=$< MODEL_WRAPPER=$(MODEL_TEST_WORK)/model_ss_wrapper.v \
+		MODEL_CHECK_TABLE=$(MODEL_TEST_WORK)/model_ss_unedited_model.tsv)
+	$(call model_check_session,model_ss_edited,$(RUN_DIR),MODEL_CHECK_SIDE=model HANDOFF_CORNER=slow \
+		MODEL_FILE=$(MODEL_EDITED) MODEL_WRAPPER=$(MODEL_TEST_WORK)/model_ss_wrapper.v \
+		MODEL_CHECK_TABLE=$(MODEL_TEST_WORK)/model_ss_edited_model.tsv)
+	@for model in ss_unedited ss_edited; do \
+		python3 scripts/model_check.py --label $$model --show cmd_valid $(MODEL_TEST_WORK)/model_ss_block.tsv \
+			$(MODEL_TEST_WORK)/model_$${model}_model.tsv > $(MODEL_TEST_WORK)/model_$${model}_test.txt; \
+		echo "  $$model: exit $$?, $$(grep -m 1 -E '^  cmd_valid +setup +rise ' $(MODEL_TEST_WORK)/model_$${model}_test.txt)"; \
+	done
+	@grep -Eq '^  cmd_valid +setup +rise .* ok$$' $(MODEL_TEST_WORK)/model_ss_unedited_test.txt \
+		|| { echo "the unedited model already fails cmd_valid's rising setup"; exit 1; }
+	@grep -Eq '^  cmd_valid +setup +rise .* FAIL$$' $(MODEL_TEST_WORK)/model_ss_edited_test.txt \
+		|| { echo "the model check passed the edited cmd_valid setup"; exit 1; }
+	@! grep -q ': PASS$$' $(MODEL_TEST_WORK)/model_ss_edited_test.txt \
+		|| { echo "the model check passed the edited model"; exit 1; }
+	@echo "handoff-model-test: the edited model was refused"
+
+# ----------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------
+
+# RUN names the run in the manifest, which is committed under runs/
+MANIFEST        ?= runs/handoff-manifest.txt
+MANIFEST_COMMIT ?= $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD || echo +changes)
+
+.PHONY: handoff-manifest
+
+handoff-manifest:
+	@test -n "$(RUN)" || { echo "name the run: make handoff-manifest RUN=NAME"; exit 1; }
+	python3 scripts/handoff_manifest.py --run $(RUN) --commit $(MANIFEST_COMMIT) --out $(MANIFEST) \
+		--chains $(RUN_DIR)/scan_chains.txt \
+		a0=$(RUN_DIR):$(BUILD)/signoff/$(DESIGN) b0=$(BUILD)/$(DESIGN)_b0:$(BUILD)/signoff/$(DESIGN)_b0
+
+# ----------------------------------------------------------------------
+# Stand-alone constraints
+# ----------------------------------------------------------------------
+
+# The sign-off helper that constraints/*.sdc source picks each clock's
+# reference register in the session that reads them, and it picks
+# another one at each corner. Each hand-off file holds the register that
+# sign-off's session of its mode and corner picked, and sources nothing.
+# Sign-off's parasitics and constraints come from make signoff.
+HANDOFF_SDC_INPUTS  := flow/handoff_sdc.tcl flow/load.tcl flow/settings.tcl flow/route_settings.tcl
+HANDOFF_SDC_CHECKED := SS FF
+
+$(BUILD)/signoff/%.spef $(BUILD)/signoff/%/effective.sdc:
+	@echo "$@ is missing: the hand-off constraints need sign-off's output, run make signoff first"; exit 1
+
+# Session name, run folder, further variables
+define handoff_sdc_session
+	@mkdir -p $(2)/handoff_work/sdc $(2)/logs
+	@echo "running handoff $(1) in $(2)"
+	@RUN_DIR=$(2) THREADS=$(THREADS) $(3) \
+		/usr/bin/time -v -o $(2)/logs/handoff_$(1).time \
+		$(OPENROAD) flow/handoff_sdc.tcl > $(2)/logs/handoff_$(1).log 2>&1 \
+		|| { tail -n 20 $(2)/logs/handoff_$(1).log | cut -c1-300; exit 1; }
+	@grep -E "Elapsed|Maximum resident" $(2)/logs/handoff_$(1).time | sed 's/^\s*/  /'
+endef
+
+# Run folder, sign-off folder, mode, corner. The file is written in the
+# session that reads the source file, which also times it for the check.
+define handoff_sdc_file
+
+$(1)/handoff/$(DESIGN)_$(3)_$(call handoff_corner,$(4)).sdc $(1)/handoff_work/sdc/$(3)_$(4)_source.tsv &: \
+        $(1)/handoff/$(DESIGN).odb constraints/$(3).sdc $(2)/parasitics/$(4).spef \
+        $(2)/timing/$(3)/$(4)/effective.sdc $(HANDOFF_SDC_INPUTS)
+	$$(call handoff_sdc_session,sdc_$(3)_$(4),$(1),HANDOFF_SDC_STEP=write HANDOFF_MODE=$(3) \
+		HANDOFF_CORNER=$(4) HANDOFF_DATABASE=$(1)/handoff/$(DESIGN).odb SIGNOFF_DIR=$(2) \
+		SDC_SOURCE=constraints/$(3).sdc HANDOFF_SDC=$(1)/handoff/$(DESIGN)_$(3)_$(call handoff_corner,$(4)).sdc \
+		HANDOFF_FIGURES=$(1)/handoff_work/sdc/$(3)_$(4)_source.tsv)
+
+$(1)/handoff_work/sdc/$(3)_$(4)_generated.tsv: $(1)/handoff/$(DESIGN)_$(3)_$(call handoff_corner,$(4)).sdc \
+        $(2)/parasitics/$(4).spef $(HANDOFF_SDC_INPUTS)
+	$$(call handoff_sdc_session,sdc_time_$(3)_$(4),$(1),HANDOFF_SDC_STEP=time HANDOFF_MODE=$(3) \
+		HANDOFF_CORNER=$(4) HANDOFF_DATABASE=$(1)/handoff/$(DESIGN).odb SIGNOFF_DIR=$(2) \
+		HANDOFF_SDC=$$< HANDOFF_FIGURES=$$@)
+
+endef
+
+# Stepping, run folder, sign-off folder. The check times each checked
+# file against its source on the final database with sign-off's
+# parasitics and fails on any difference in slack or endpoint count.
+define handoff_sdc_views
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_sdc_file,$(2),$(3),$(mode),$(corner)))))
+
+$(2)/handoff_work/sdc_check.txt: flow/handoff_sdc_compare.py \
+        $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CHECKED),\
+        $(2)/handoff_work/sdc/$(mode)_$(corner)_source.tsv $(2)/handoff_work/sdc/$(mode)_$(corner)_generated.tsv))
+	python3 flow/handoff_sdc_compare.py \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CHECKED),\
+		"$(1) $(mode) $(corner)" $(2)/handoff_work/sdc/$(mode)_$(corner)_source.tsv \
+		$(2)/handoff_work/sdc/$(mode)_$(corner)_generated.tsv)) > $$@.new || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@cat $$@
+
+handoff-$(1): $(2)/handoff_work/sdc_check.txt
+
+endef
+
+$(eval $(call handoff_sdc_views,a0,$(RUN_DIR),$(BUILD)/signoff/$(DESIGN)))
+$(eval $(call handoff_sdc_views,b0,$(BUILD)/$(DESIGN)_b0,$(BUILD)/signoff/$(DESIGN)_b0))
+
+# A copy of A0's functional SS file with the command link's input budget
+# moved by 10 ps, which the check must refuse
+HANDOFF_SDC_BAD := $(RUN_DIR)/handoff_work/bad/$(DESIGN)_func_ss.sdc
+
+$(HANDOFF_SDC_BAD): $(RUN_DIR)/handoff/$(DESIGN)_func_ss.sdc
+	@mkdir -p $(@D)
+	sed 's/-max 470 \[get_ports \$$command_in\]/-max 480 [get_ports $$command_in]/' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "$@ differs in other than one line"; rm -f $@; exit 1; }
+
+.PHONY: handoff-sdc-refusal
+
+handoff-sdc-refusal: $(HANDOFF_SDC_BAD) $(RUN_DIR)/handoff_work/sdc/func_SS_source.tsv
+	$(call handoff_sdc_session,sdc_time_bad,$(RUN_DIR),HANDOFF_SDC_STEP=time HANDOFF_MODE=func \
+		HANDOFF_CORNER=SS HANDOFF_DATABASE=$(RUN_DIR)/handoff/$(DESIGN).odb SIGNOFF_DIR=$(BUILD)/signoff/$(DESIGN) \
+		HANDOFF_SDC=$(HANDOFF_SDC_BAD) HANDOFF_FIGURES=$(RUN_DIR)/handoff_work/bad/func_SS_generated.tsv)
+	@! python3 flow/handoff_sdc_compare.py "a0 func SS, budget moved" $(RUN_DIR)/handoff_work/sdc/func_SS_source.tsv \
+		$(RUN_DIR)/handoff_work/bad/func_SS_generated.tsv || { echo "the check passed a moved port budget"; exit 1; }
+	@echo "the check refused the moved port budget"

@@ -19,19 +19,19 @@ if {$view ni $views} {
 # Corners
 # ----------------------------------------------------------------------
 
-#                 libraries            suffix  volts
+#                 libraries            suffix  volts  process
 set corners [dict create \
-    slow  [list   $liberty_files       ss      0.63] \
-    fast  [list   $fast_liberty_files  ff      0.77]]
+    slow  [list   $liberty_files       ss      0.63   SS] \
+    fast  [list   $fast_liberty_files  ff      0.77   FF]]
 
 if {$view in {timing check_timing}} {
     set corner $::env(HANDOFF_CORNER)
     if {![dict exists $corners $corner]} {
         utl::error FLW 201 "HANDOFF_CORNER must be slow or fast, not '$corner'"
     }
-    lassign [dict get $corners $corner] corner_libraries corner_suffix corner_volts
+    lassign [dict get $corners $corner] corner_libraries corner_suffix corner_volts corner_process
     set model_library ${design_name}_$corner_suffix
-    set model_file    ${base}_$corner_suffix.lib
+    set model_file    $::env(MODEL_FILE)
 }
 
 # ----------------------------------------------------------------------
@@ -269,12 +269,22 @@ if {$view eq "check_abstract"} {
 
 # A session holds one corner only, because with both loaded the fast
 # model takes the slow clock-to-output. The constraints come without
-# set_driving_cell, which the model would count into every arc.
+# set_driving_cell and set_load, which the model would count into every
+# arc, and without derates, which write_timing_model leaves out anyway.
 if {$view eq "timing"} {
     require_file $base.odb
     read_db $base.odb
     foreach file $corner_libraries {
         read_liberty $file
+    }
+
+    # The repair stage swaps cells, registers among them, to RVT. Without
+    # their views every path through them is lost, and the SS model of
+    # run 13's A0 database had no arcs at 39 ports.
+    foreach group {AO_RVT_%s_nldm_211120.lib.gz OA_RVT_%s_nldm_211120.lib.gz
+                   SIMPLE_RVT_%s_nldm_211120.lib.gz INVBUF_RVT_%s_nldm_220122.lib.gz
+                   SEQ_RVT_%s_nldm_220123.lib} {
+        read_liberty $lib_dir/asap7sc7p5t_[format $group $corner_process]
     }
     require_file $base.spef
     read_spef $base.spef
@@ -341,7 +351,13 @@ if {$view eq "netlist"} {
 }
 
 if {$view eq "check_netlist"} {
-    foreach file [list $base.v $base.spef $base.lef ${base}_func.sdc ${base}_scan_shift.sdc] {
+    set constraint_files {}
+    foreach mode {func scan_shift} {
+        foreach corner {ss tt ff} {
+            lappend constraint_files ${base}_${mode}_$corner.sdc
+        }
+    }
+    foreach file [concat $base.v $base.spef $base.lef $constraint_files] {
         require_file $file
     }
 
@@ -396,10 +412,27 @@ if {$view eq "check_netlist"} {
         lappend faults "$partial drivers partially annotated"
     }
 
-    set ::clock_tree_built 1
-    foreach mode {func scan_shift} {
-        set ::env(FLOW_SDC) ${base}_$mode.sdc
-        read_constraints
+    # A second constraint file in one session would replace input delays
+    # that have a reference pin, after which OpenSTA can crash. The
+    # constraint check reads the SS and FF files in full, and the TT files
+    # differ from them only in their reference registers, so only those
+    # are looked up here.
+    set clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        dict set clock_pins [get_full_name $pin] 1
+    }
+    foreach file $constraint_files {
+        set stream [open $file]
+        set names [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} [read $stream]]
+        close $stream
+        if {![llength $names]} {
+            lappend faults "[file tail $file] names no reference register"
+        }
+        foreach {- name} $names {
+            if {![dict exists $clock_pins $name]} {
+                lappend faults "[file tail $file] counts from $name, no register clock pin of the netlist"
+            }
+        }
     }
 
     puts "  [llength [$block getInsts]] cells, [llength $ports] ports,\
