@@ -53,6 +53,9 @@ script-tests:
 		|| { echo "handoff_manifest.py passed a hand-off folder with a failed check"; exit 1; }
 	@grep -q "oilbird_rsv.lef .*FAILED abstract read back" $(BUILD)/manifest_test.txt \
 		|| { echo "handoff_manifest.py did not list the abstract's failed read-back"; exit 1; }
+	@! python3 scripts/compare_builds.py tests/cases/compare_builds/before tests/cases/compare_builds/after \
+		layout.gds parasitics.spef > /dev/null 2>&1 \
+		|| { echo "compare_builds.py passed a layout and parasitics that differ beyond their dates"; exit 1; }
 	python3 tests/b0_splice_unwired.py
 	python3 tests/b0_rule_spacing.py
 

@@ -87,8 +87,10 @@ def evidence_check(run_folder, check, evidence, pattern):
     path = run_folder / evidence
     if not path.is_file():
         return f"FAILED {check} ({evidence} is missing)"
-    if not re.search(pattern, path.read_text(), re.MULTILINE):
-        return f"FAILED {check} ({evidence} has no pass line)"
+    text = path.read_text()
+    if not re.search(pattern, text, re.MULTILINE):
+        last = text.strip().splitlines()[-1].strip() if text.strip() else "empty"
+        return f"FAILED {check} ({evidence} has no pass line, ends '{last}')"
     return check
 
 
@@ -147,7 +149,7 @@ def main():
 
     lines = [
         "# Hand-off manifest of oilbird_rsv",
-        f"# Made by scripts/handoff_manifest.py from run {args.run}, commit {args.commit}",
+        f"# Made by scripts/handoff_manifest.py from the hand-off of run {args.run}, made at commit {args.commit}",
         "# Sizes in bytes. A check counts as passed only where its evidence holds its pass line.",
         f"# Faults: {len(errors)}" + ("" if errors else ", every view handed over and every check passed"),
     ]
