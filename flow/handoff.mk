@@ -18,16 +18,19 @@ handoff_files = $(addprefix $(1)/handoff/$(DESIGN),.odb .gds .lef _ss.lib _ff.li
 
 handoff: handoff-a0 handoff-b0
 
-# Session name, run folder, further variables
-define handoff_session
-	@mkdir -p $(2)/handoff $(2)/logs
-	@echo "running handoff $(1) in $(2)"
-	@RUN_DIR=$(2) HANDOFF_DIR=$(2)/handoff FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) $(3) \
-		/usr/bin/time -v -o $(2)/logs/handoff_$(1).time \
-		$(OPENROAD) flow/handoff.tcl > $(2)/logs/handoff_$(1).log 2>&1 \
-		|| { tail -n 20 $(2)/logs/handoff_$(1).log | cut -c1-300; exit 1; }
-	@grep -E "Elapsed|Maximum resident" $(2)/logs/handoff_$(1).time | sed 's/^\s*/  /'
+# Script, session name, run folder, further variables
+define handoff_script
+	@mkdir -p $(3)/handoff $(3)/handoff_work/sdc $(3)/logs
+	@echo "running handoff $(2) in $(3)"
+	@RUN_DIR=$(3) HANDOFF_DIR=$(3)/handoff FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) $(4) \
+		/usr/bin/time -v -o $(3)/logs/handoff_$(2).time \
+		$(OPENROAD) flow/$(1) > $(3)/logs/handoff_$(2).log 2>&1 \
+		|| { tail -n 20 $(3)/logs/handoff_$(2).log | cut -c1-300; exit 1; }
+	@grep -E "Elapsed|Maximum resident" $(3)/logs/handoff_$(2).time | sed 's/^\s*/  /'
 endef
+
+# Session name, run folder, further variables
+handoff_session = $(call handoff_script,handoff.tcl,$(1),$(2),$(3))
 
 # ----------------------------------------------------------------------
 # Timing model check
@@ -36,14 +39,7 @@ endef
 MODEL_CHECK_INPUTS := flow/model_check.tcl scripts/model_check.py
 
 # Session name, run folder, further variables
-define model_check_session
-	@echo "running handoff $(1) in $(2)"
-	@RUN_DIR=$(2) HANDOFF_DIR=$(2)/handoff FLOW_SDC=$(2)/handoff_work/func_model.sdc THREADS=$(THREADS) $(3) \
-		/usr/bin/time -v -o $(2)/logs/handoff_$(1).time \
-		$(OPENROAD) flow/model_check.tcl > $(2)/logs/handoff_$(1).log 2>&1 \
-		|| { tail -n 20 $(2)/logs/handoff_$(1).log | cut -c1-300; exit 1; }
-	@grep -E "Elapsed|Maximum resident" $(2)/logs/handoff_$(1).time | sed 's/^\s*/  /'
-endef
+model_check_session = $(call handoff_script,model_check.tcl,$(1),$(2),FLOW_SDC=$(2)/handoff_work/func_model.sdc $(3))
 
 # Run folder, corner, suffix, model file, name of the run. The model is
 # timed through the wrapper that the block's session wrote, and its port
@@ -237,15 +233,7 @@ $(BUILD)/signoff/%.spef $(BUILD)/signoff/%/effective.sdc:
 	@echo "$@ is missing: the hand-off constraints need sign-off's output, run make signoff first"; exit 1
 
 # Session name, run folder, further variables
-define handoff_sdc_session
-	@mkdir -p $(2)/handoff_work/sdc $(2)/logs
-	@echo "running handoff $(1) in $(2)"
-	@RUN_DIR=$(2) THREADS=$(THREADS) $(3) \
-		/usr/bin/time -v -o $(2)/logs/handoff_$(1).time \
-		$(OPENROAD) flow/handoff_sdc.tcl > $(2)/logs/handoff_$(1).log 2>&1 \
-		|| { tail -n 20 $(2)/logs/handoff_$(1).log | cut -c1-300; exit 1; }
-	@grep -E "Elapsed|Maximum resident" $(2)/logs/handoff_$(1).time | sed 's/^\s*/  /'
-endef
+handoff_sdc_session = $(call handoff_script,handoff_sdc.tcl,$(1),$(2),$(3))
 
 # Run folder, sign-off folder, mode, corner. The file is written in the
 # session that reads the source file, which also times it for the check.
