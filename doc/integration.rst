@@ -96,14 +96,16 @@ The buffer of the three far ref_clk sinks (the reset synchronizer and the
 counter's first reset flop) is fed from the tree net whose latency is
 nearest the register mean. The gpu_clk skew of run 13 meets its limit by
 0.7 ps only (*Run 13: both steppings from a clean checkout, release 1.3*,
-section 4), and the chip should plan with the insertion figures above.
+section 4). The gain over run 11 comes from routing and placement noise on
+two subtrees (*Run 14 and the hand-off of release 1.3's layout*, section
+7), so the chip should plan with the insertion figures above.
 
 The port budgets of section 4.2 count from the mean arrival of the clock at
 the block's registers, not from the clock pin. To balance the block against
 the crossbar stop and the AXI fabric, the chip's tree must reach the
 ``gpu_clk`` pin earlier than their registers by the block's mean insertion
-delay. The Liberty models of section 11 already hold that delay in their
-arcs.
+delay. The Liberty models of section 11 hold that delay in their arcs,
+once they pass their check and are handed over.
 
 3 Resets
 ========
@@ -552,6 +554,24 @@ File                              Content                                      C
 ``oilbird_rsv_scan_shift_*.sdc``  Scan shift constraints, one per corner       SS, TT and FF
 ================================  ===========================================  ==================
 
+The committed file ``runs/handoff-manifest.txt``, written by
+``make handoff-manifest RUN=NAME`` (``scripts/handoff_manifest.py``),
+lists for each stepping every file of the hand-off folder with its size,
+SHA-256 and the checks it passed, and the files handed over from the run
+folder and the repository, with the run and commit they come from. A view
+whose check failed is listed as not handed over.
+
+A chip team receives the views above, the chain list, the pin order and
+the spare list. It does not receive the SRAM macros' layout (the GDS holds
+them as empty cells, because the kit gives them as abstracts only), a
+model of scan shift, or an early clock-to-output in the models. In the
+hand-off of run 13 (*Run 14 and the hand-off of release 1.3's layout*,
+section 5) the timing models
+of both steppings fail their check at the ``xb_req`` outputs, by up to
+0.85 ps beyond the 2.0 ps allowed, so no model is handed over, and the
+block's port timing at the top has to come from the netlist, the SPEF and
+the constraint files.
+
 The chain list (``scan_chains.txt``) stays in A0's run folder
 ``build/oilbird_rsv/`` and serves both steppings, since B0 keeps every
 chain. The transcribed pin order (section 5.2) is handed over from the
@@ -568,9 +588,7 @@ scan shift is timed on the netlist and parasitics with its own
 constraints. An output's clock-to-output arc holds the late delay only,
 which the top also takes as the early one. Hold on paths from the block's
 outputs must therefore be timed on the netlist and parasitics, not on the
-models. VDD and VSS appear in the models as inputs without arcs. The
-GDS holds the SRAM macros as empty cells, because the kit gives them as
-abstracts only.
+models. VDD and VSS appear in the models as inputs without arcs.
 
 The constraint files are written from ``constraints/func.sdc`` and
 ``constraints/scan_shift.sdc``, which sign-off reads. These count the port

@@ -872,9 +872,15 @@ strap.
 Each timing model is written in a session that loads its corner alone,
 because with both corners loaded the fast model takes the slow
 clock-to-output. The models are built from the functional constraints
-without ``set_driving_cell``, so no input arc holds a driver's delay. They
-carry no derate, so the top's derates apply to them as to any cell, and
-the SRAMs' extra 5% inside the block is not covered. ``scan_en`` and
+without ``set_driving_cell``, ``set_load`` and the derates, so no input
+arc holds a driver's delay and no output arc a load that the top adds
+again. They carry no derate, so the top's derates apply to them as to any
+cell, and the SRAMs' extra 5% inside the block is not covered. The
+writer keeps one clock-to-output arc an edge, the late one, so hold on
+paths from the block's outputs is timed on the netlist and SPEF. A model
+is handed over only where its setup, hold and late clock-to-output at
+every crossbar, AXI and command port agree with the block's own timing
+within 2.0 ps. ``scan_en`` and
 ``test_mode`` are held low, so scan shift is timed on the netlist and SPEF
 with its own constraints. VDD and VSS appear in the models as inputs
 without arcs. The GDS holds the SRAM macros as empty cells, because the kit

@@ -15,9 +15,15 @@ at SS, 0.63 V, 100 C.
 The picture is `make picture-final`'s 64-colour copy of run 13's final
 layout of stepping A0.
 
-This commit is release 1.3 (run 13, `runs/release-1.3.rst`), which
+Release 1.3 is commit `eba5df9` (run 13, `runs/release-1.3.rst`), which
 follows release 1.2 (`d5dde8e`, run 11), release 1.1 (run 10) and
-release 1.0 (run 9, `eedd4ca`). The sign-off command gives SIGNOFF PASS on both steppings in their sign-off and release runs, and the project's own design figures pass on both, so both steppings are signed off at this commit.
+release 1.0 (run 9, `eedd4ca`). The sign-off command gives SIGNOFF PASS on
+both steppings of run 13 in their sign-off and release runs, and the
+project's own design figures pass on both, so both steppings are signed
+off at release 1.3. This commit is not a release. It adds the hand-off's
+stand-alone constraints, the timing models' check and the hand-off
+manifest, and records run 14 so far (`runs/release-1.4.rst`). The figures
+below are run 13's, whose layout run 14 repeats byte for byte.
 
 ## Targets and results
 
@@ -109,15 +115,43 @@ Both steppings are signed off (run 13). Closed at this commit:
   surface waits for its fence's response. `make model` finds no error
   (B0 model 1,483,423 states, A0 2,705,467), and the property fails with
   the hold removed or released early (`make model-faults`).
+- The hand-off of run 13's layout (`make handoff`, `runs/release-1.4.rst`,
+  sections 4 to 6), listed with sizes, SHA-256 and passed checks in
+  `runs/handoff-manifest.txt`. Its constraint files stand alone, one a
+  mode and corner, each naming the register that sign-off picks there;
+  all 12 picks equal sign-off's, and the SS and FF files time every
+  endpoint as their source files do. The timing views now read the RVT
+  views (39 ports had no arc before) and are written without the output
+  load (8 to 12 ps on every output before) and without derates.
+- Run 14, from a fresh clone of release 1.3, repeats every A0 stage
+  output of run 13 byte for byte, or with only dates changed
+  (`scripts/compare_builds.py`, `runs/release-1.4.rst`, section 2).
+- The 2.2 ps of gpu_clk skew between runs 11 and 13 is traced to named
+  clock nets and one gate delay buffer (`make skew-trace`,
+  `runs/release-1.4.rst`, section 7).
 - No cell input is left undriven in either stepping's final database
   (`make input-drivers`), although synthesis warns of undriven read
   multiplexer wires for the staging slots' unused indices 14 and 15
   (run 11's record, section 7).
 
 Open:
-- The gpu_clk skew meets 47 ps by 0.7 ps only. The tree is run 11's, and
-  the 2.2 ps gained came after the tree stage, from a cause that was not
-  traced, so a later run can lose it (`runs/release-1.3.rst`, section 4).
+- Release 1.4 is not made. Run 14 has reached A0's sign-off; B0's
+  stages and sign-off, its `make handoff`, the two release runs and the
+  manifest from run 14 are still to run (`runs/release-1.4.rst`,
+  section 8).
+- The timing models fail their check against the block's own port
+  timing: setup and hold agree exactly, but at the `xb_req` outputs the
+  late clock-to-output is up to 2.40 ps (SS) and 2.85 ps (FF) early,
+  against the 2.0 ps allowed, because the model leaves out the wire's
+  resistance between driver and pin. No model is handed over, so a chip
+  team has to time the block's ports on the netlist, the SPEF and the
+  constraint files. The models hold no early clock-to-output at all (up
+  to 288 ps optimistic for hold at the top), so hold from the outputs
+  needs the netlist in any case.
+- The gpu_clk skew meets 47 ps by 0.7 ps only. The 2.2 ps gained since
+  run 11 come from routing on the clock nets of two subtrees and from one
+  gate delay buffer placed 3.4 um nearer its gate, not from a change
+  aimed at the skew, so a later run can lose it.
 - Power fell by 0.023 mW only (0.03%): the hold buffers take 0.12 mW
   less, but the chains' longer hops add 3.3% of wire, on which switching
   and clock power rose by 0.04 mW. The worst VDD drop rose from 0.79% to
@@ -136,8 +170,12 @@ Open:
 - The rule of two free staging slots has no property in the message
   model, because the model also passes with one, so it rests on the B0
   testbench runs (protocol model, section 8).
-- `make handoff` was not run on run 13. The last hand-off views were
-  built from run 10, whose layout run 11 repeated and run 13 does not.
+- The list of RVT views stands in eight scripts (`route_load.tcl` for the
+  repair and final stages, B0's repair, the design figures, the hold
+  classes, the skew trace, the hand-off's timing view, its constraint
+  writer and the model check), because
+  moving it into a shared file would change the inputs of every stage
+  from the clock tree on.
 
 The block is flat, so no flat-timing script across levels is needed.
 
@@ -198,11 +236,14 @@ Other targets:
 | `make bench-lanes8` | The same at LANES = 8 |
 | `make model` | Runs both Murphi models |
 | `make synth floorplan pdn gpl place cts grt route eco final` | The flow, one checkpoint a stage in `build/oilbird_rsv/`, `9_final.gds` last; `THREADS` (8) and `ROUTE_THREADS` (12) pin the thread counts |
-| `make handoff` | For each stepping: database, GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make handoff` | For each stepping, after `make signoff`: database, GDS, abstract LEF, Liberty at SS and FF (handed over only if it matches the block's port timing within 2.0 ps), netlist, SPEF, and one stand-alone SDC a mode and corner, timed against its source |
+| `make handoff-manifest RUN=NAME` | Writes `runs/handoff-manifest.txt`: each view's size, SHA-256 and passed checks |
+| `make handoff-sdc-refusal`, `make handoff-model-test` | The constraint and model checks on a copy with one budget or one arc moved, which each must refuse |
+| `make skew-trace` | The gpu_clk skew figure's ends in two runs, with their clock paths cell by cell (`SKEW_BEFORE`, `SKEW_AFTER`) |
 | `make b0-final` | Stepping B0 from A0's final database, in `build/oilbird_rsv_b0/` |
 | `make b0-signoff` | B0's sign-off and the project's scripts on it |
 | `make b0-spare-list` | Writes `runs/b0-spare-cells.txt` from B0's database |
-| `make script-tests` | The spare count, the hold-buffer count's power table, the excerpt writer of the run records, the B0 splice check and the B0 rule-spacing check, each on a bad input |
+| `make script-tests` | The spare count, the hold-buffer count's power table, the excerpt writer of the run records, the hand-off manifest, the build comparison, the B0 splice check and the B0 rule-spacing check, each on a bad input |
 | `make scan-shift` | Shift simulation through all 17 chains (`SCAN_STAGE` picks the database) |
 | `make xprop` | Four-state reset check of the control outputs (Icarus) |
 | `make figures` | Utilization, SLVT and spare share, chains, clock skew and insertion (`STAGE`) |
