@@ -52,6 +52,13 @@ Stage          Run 13      Run 14      Peak        Output
 9_final        4:18        5:36        2.7 GB      dates only
 =============  ==========  ==========  ==========  ========
 
+B0's stages took 22 minutes in all (``release-1.4/stages_run14_b0.txt``).
+Their patched synthesis, connection, repair and final databases, DEFs
+and netlists are byte-identical to run 13's B0, and the final SDC, SPEF
+and GDS differ in dates only. The list of the 103 nets that B0's routing
+touched holds the same nets in another order, the one difference beyond
+dates in either stepping.
+
 Peaks are run 14's, in GiB as in earlier records. The clock tree stage is
 the sum of its two sessions (run 14: 24:23 and 8:37). Detailed routing
 peaked at 38.2 GB in run 14, against 37.5 GB in run 13, with the same
@@ -277,12 +284,14 @@ of a change aimed at the skew, and a later run can lose it.
 8 Not run
 =========
 
-When this record was written, run 14's ``make signoff`` had finished
-A0's sign-off and the project's scripts on A0 and was building B0. Still
-to run are B0's stages and sign-off, ``make handoff`` and ``make
-handoff-manifest`` on run 14's own folders, and ``signoff run --release``
-on both configurations. Release 1.4 is therefore not made, and the
-manifest in ``runs/`` is that of run 13's hand-off.
+When this record was written, run 14's ``make signoff`` had passed A0's
+sign-off and the project's scripts on A0, had built B0, and was running
+B0's recorded sign-off. Still to run are B0's sign-off verdict and
+scripts, ``make handoff`` and ``make handoff-manifest`` on run 14's own
+folders, and ``signoff run --release`` on both configurations. Release
+1.4 is therefore not made, and the manifest in ``runs/`` is that of run
+13's hand-off, whose views run 14 is expected to repeat apart from the
+dates in its SPEF and GDS.
 
 The TT constraint files were written and their picks checked against
 sign-off's, but not timed against their sources. The timing model check

@@ -123,9 +123,11 @@ Both steppings are signed off (run 13). Closed at this commit:
   endpoint as their source files do. The timing views now read the RVT
   views (39 ports had no arc before) and are written without the output
   load (8 to 12 ps on every output before) and without derates.
-- Run 14, from a fresh clone of release 1.3, repeats every A0 stage
-  output of run 13 byte for byte, or with only dates changed
-  (`scripts/compare_builds.py`, `runs/release-1.4.rst`, section 2).
+- Run 14, from a fresh clone of release 1.3, repeats every stage output
+  of run 13 byte for byte, or with only dates changed, in both steppings;
+  only B0's list of touched nets comes in another order
+  (`scripts/compare_builds.py`, `runs/release-1.4.rst`, section 2). Its
+  A0 sign-off gives SIGNOFF PASS with 28 checks passed, as run 13's.
 - The 2.2 ps of gpu_clk skew between runs 11 and 13 is traced to named
   clock nets and one gate delay buffer (`make skew-trace`,
   `runs/release-1.4.rst`, section 7).
@@ -135,8 +137,8 @@ Both steppings are signed off (run 13). Closed at this commit:
   (run 11's record, section 7).
 
 Open:
-- Release 1.4 is not made. Run 14 has reached A0's sign-off; B0's
-  stages and sign-off, its `make handoff`, the two release runs and the
+- Release 1.4 is not made. Run 14 has passed A0's sign-off and built B0;
+  B0's sign-off, `make handoff` on run 14, the two release runs and the
   manifest from run 14 are still to run (`runs/release-1.4.rst`,
   section 8).
 - The timing models fail their check against the block's own port
