@@ -3,7 +3,7 @@
 # Hand-off views of oilbird_rsv for chip integration
 # ======================================================================
 
-HANDOFF_INPUTS := flow/handoff.tcl flow/load.tcl flow/settings.tcl flow/route_settings.tcl
+HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_common.tcl flow/load.tcl flow/settings.tcl flow/route_settings.tcl
 
 HANDOFF_MODES   := func scan_shift
 HANDOFF_CORNERS := SS TT FF
@@ -36,7 +36,7 @@ handoff_session = $(call handoff_script,handoff.tcl,$(1),$(2),$(3))
 # Timing model check
 # ----------------------------------------------------------------------
 
-MODEL_CHECK_INPUTS := flow/model_check.tcl scripts/model_check.py
+MODEL_CHECK_INPUTS := flow/model_check.tcl flow/handoff_common.tcl scripts/model_check.py
 
 # Session name, run folder, further variables
 model_check_session = $(call handoff_script,model_check.tcl,$(1),$(2),FLOW_SDC=$(2)/handoff_work/func_model.sdc $(3))
@@ -226,7 +226,7 @@ handoff-manifest:
 # another one at each corner. Each hand-off file holds the register that
 # sign-off's session of its mode and corner picked, and sources nothing.
 # Sign-off's parasitics and constraints come from make signoff.
-HANDOFF_SDC_INPUTS  := flow/handoff_sdc.tcl flow/load.tcl flow/settings.tcl flow/route_settings.tcl
+HANDOFF_SDC_INPUTS  := flow/handoff_sdc.tcl flow/handoff_common.tcl flow/load.tcl flow/settings.tcl flow/route_settings.tcl
 HANDOFF_SDC_CHECKED := SS FF
 
 $(BUILD)/signoff/%.spef $(BUILD)/signoff/%/effective.sdc:

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/route_settings.tcl
+source $flow_dir/handoff_common.tcl
 
 set view        $::env(HANDOFF_VIEW)
 set handoff_dir $::env(HANDOFF_DIR)
@@ -19,17 +20,17 @@ if {$view ni $views} {
 # Corners
 # ----------------------------------------------------------------------
 
-#                 libraries            suffix  volts  process
+#                 libraries            suffix  volts
 set corners [dict create \
-    slow  [list   $liberty_files       ss      0.63   SS] \
-    fast  [list   $fast_liberty_files  ff      0.77   FF]]
+    slow  [list   $liberty_files       ss      0.63] \
+    fast  [list   $fast_liberty_files  ff      0.77]]
 
 if {$view in {timing check_timing}} {
     set corner $::env(HANDOFF_CORNER)
     if {![dict exists $corners $corner]} {
         utl::error FLW 201 "HANDOFF_CORNER must be slow or fast, not '$corner'"
     }
-    lassign [dict get $corners $corner] corner_libraries corner_suffix corner_volts corner_process
+    lassign [dict get $corners $corner] corner_libraries corner_suffix corner_volts
     set model_library ${design_name}_$corner_suffix
     set model_file    $::env(MODEL_FILE)
 }
@@ -37,12 +38,6 @@ if {$view in {timing check_timing}} {
 # ----------------------------------------------------------------------
 # Shared queries
 # ----------------------------------------------------------------------
-
-proc require_file {path} {
-    if {![file exists $path] || [file size $path] == 0} {
-        utl::error FLW 202 "$path is missing or empty"
-    }
-}
 
 proc report_faults {what faults} {
     foreach fault [lrange $faults 0 19] {
@@ -274,17 +269,9 @@ if {$view eq "check_abstract"} {
 if {$view eq "timing"} {
     require_file $base.odb
     read_db $base.odb
-    foreach file $corner_libraries {
+    # Without the RVT views, run 13's SS model of A0 had no arcs at 39 ports
+    foreach file [with_rvt_twins $corner_libraries] {
         read_liberty $file
-    }
-
-    # The repair stage swaps cells, registers among them, to RVT. Without
-    # their views every path through them is lost, and the SS model of
-    # run 13's A0 database had no arcs at 39 ports.
-    foreach group {AO_RVT_%s_nldm_211120.lib.gz OA_RVT_%s_nldm_211120.lib.gz
-                   SIMPLE_RVT_%s_nldm_211120.lib.gz INVBUF_RVT_%s_nldm_220122.lib.gz
-                   SEQ_RVT_%s_nldm_220123.lib} {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group $corner_process]
     }
     require_file $base.spef
     read_spef $base.spef

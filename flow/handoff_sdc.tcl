@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/route_settings.tcl
+source $flow_dir/handoff_common.tcl
 
 # One thread, as in sign-off. With three, the session that times the
 # source file, which asks for arrivals halfway through, gave two ref_clk
@@ -24,12 +25,6 @@ if {$step ni {write time}} {
 }
 if {$corner ni {SS TT FF}} {
     utl::error FLW 231 "HANDOFF_CORNER must be SS, TT or FF, not '$corner'"
-}
-
-proc require_file {path} {
-    if {![file exists $path] || [file size $path] == 0} {
-        utl::error FLW 232 "$path is missing or empty"
-    }
 }
 
 proc read_text {path} {
@@ -62,6 +57,7 @@ if {$step eq "write"} {
     set source_lines {}
     set picks {}
     set pick_lines {}
+    set pick_words {}
     set number 0
     foreach line $lines {
         incr number
@@ -77,6 +73,7 @@ if {$step eq "write"} {
             }
             dict set picks $clock $variable
             lappend pick_lines $number
+            dict set pick_words $number [list $variable $clock]
         } elseif {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::} $line]} {
             utl::error FLW 236 "$source_file line $number: '$line' uses the helper in a way this copy cannot fix"
         }
@@ -93,18 +90,13 @@ if {$step eq "write"} {
 # One corner
 # ----------------------------------------------------------------------
 
-# The repair stage swaps cells to RVT, so the RVT twins of the flow's
-# LVT views are read too. The flow has no typical set, so TT takes the
-# slow set's cells.
+# The flow has no typical set, so TT takes the slow set's cells
 #                     views
 set views [dict create \
     SS                $liberty_files \
     TT                [string map {_SS_ _TT_} $liberty_files] \
     FF                $fast_liberty_files]
-set corner_views [dict get $views $corner]
-foreach file [lsearch -all -inline -glob $corner_views *_LVT_*] {
-    lappend corner_views [string map {_LVT_ _RVT_} $file]
-}
+set corner_views [with_rvt_twins [dict get $views $corner]]
 
 # Sign-off reads its own copies of the SEQ views, in which the clock
 # gates' first CLK to GCLK fall arc has no when condition. The copies
@@ -247,7 +239,7 @@ if {$step eq "write"} {
                 "set_propagated_clock \[all_clocks\]" \
                 ""
         } elseif {$number in $pick_lines} {
-            regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock
+            lassign [dict get $pick_words $number] variable clock
             if {$number == [lindex $pick_lines 0]} {
                 lappend text "# Registers nearest each clock's mean arrival at $corner on this database"
             }

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/route_settings.tcl
+source $flow_dir/handoff_common.tcl
 
 set side      $::env(MODEL_CHECK_SIDE)
 set corner    $::env(HANDOFF_CORNER)
@@ -17,12 +18,6 @@ if {$side ni {block model}} {
 }
 if {$corner ni {slow fast}} {
     utl::error FLW 221 "HANDOFF_CORNER must be slow or fast, not '$corner'"
-}
-
-proc require_file {path} {
-    if {![file exists $path] || [file size $path] == 0} {
-        utl::error FLW 222 "$path is missing or empty"
-    }
 }
 
 # ----------------------------------------------------------------------
