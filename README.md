@@ -172,11 +172,11 @@ Open:
 - The rule of two free staging slots has no property in the message
   model, because the model also passes with one, so it rests on the B0
   testbench runs (protocol model, section 8).
-- The list of RVT views stands in eight scripts (`route_load.tcl` for the
+- The list of RVT views stands in seven scripts (`route_load.tcl` for the
   repair and final stages, B0's repair, the design figures, the hold
-  classes, the skew trace, the hand-off's timing view, its constraint
-  writer and the model check), because
-  moving it into a shared file would change the inputs of every stage
+  classes, the skew trace, the hand-off sessions' shared procedures and
+  the model check, which keeps its own on purpose), because moving the
+  flow's into a shared file would change the inputs of every stage
   from the clock tree on.
 
 The block is flat, so no flat-timing script across levels is needed.
