@@ -68,13 +68,27 @@ script-tests:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
+# B0's stages run alone once A0's final stage is built, since their
+# routing session is the larger one. The two steppings' sign-offs then run
+# side by side with SIGNOFF_THREADS each (about 20 GB each), and A0's own
+# scripts follow A0's sign-off while B0's go on. Run 14's first attempt,
+# which ran them one after the other with 8 threads, needed about 2 h 50 min
+# from A0's GDS, so that the release runs no longer fitted a working day.
+SIGNOFF_THREADS ?= 7
+B0_SIGNOFF_LOG  := $(BUILD)/logs/b0_signoff.log
+
 signoff: $(RUN_DIR)/9_final.gds
 	@failed=""; \
 	$(CHECK_BUMPS) || failed="$$failed bump-sources"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/oilbird_rsv || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory b0-final || failed="$$failed b0-final"; \
+	mkdir -p $(dir $(B0_SIGNOFF_LOG)); \
+	echo "b0-signoff runs beside A0's sign-off; its output goes to $(B0_SIGNOFF_LOG)"; \
+	$(MAKE) --no-print-directory b0-signoff-steps > $(B0_SIGNOFF_LOG) 2>&1 & b0=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/oilbird_rsv || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=9_final || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
 	$(MAKE) --no-print-directory figures STAGE=9_final || failed="$$failed figures"; \
-	$(MAKE) --no-print-directory b0-signoff || failed="$$failed b0"; \
+	wait $$b0 || failed="$$failed b0"; \
+	echo "----- b0-signoff ($(B0_SIGNOFF_LOG))"; cat $(B0_SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: all steps passed"

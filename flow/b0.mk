@@ -16,7 +16,7 @@ B0_ENV            := RUN_DIR=$(B0_RUN_DIR) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREAD
 B0_CONNECT_INPUTS := $(ROUTE_COMMON) flow/b0_eco.tcl flow/b0_compare.py
 B0_ROUTE_INPUTS   := $(ROUTE_COMMON) flow/b0_hold.py flow/b0_guide.tcl flow/b0_route.tcl flow/b0_database.tcl
 
-.PHONY: b0-synth b0-connect b0-eco b0-final b0-spares b0-spare-list b0-signoff
+.PHONY: b0-synth b0-connect b0-eco b0-final b0-spares b0-spare-list b0-signoff b0-signoff-steps
 
 define b0_stage
 	@mkdir -p $(B0_LOG_DIR)
@@ -156,10 +156,16 @@ b0-spare-list: $(B0_RUN_DIR)/9_final.gds
 B0_CHECK_DIR := $(BUILD)/checks_b0
 
 b0-signoff: $(B0_RUN_DIR)/9_final.gds
+	@$(MAKE) --no-print-directory b0-signoff-steps
+
+# The steps alone, without B0's stages as prerequisites. make signoff runs
+# them beside A0's own scripts, whose make would otherwise rewrite the
+# same stage hash files at the same time.
+b0-signoff-steps:
 	@failed=""; \
 	python3 scripts/bump_sources.py --odb $(RUN_DIR)/3_pdn.odb --work $(BUILD)/figures/bumps_b0 \
 		--check $(B0_CONFIG) || failed="$$failed bump-sources"; \
-	signoff run $(B0_CONFIG) -D tree=$(B0_TREE) -j $(THREADS) $(SIGNOFF_ARGS) \
+	signoff run $(B0_CONFIG) -D tree=$(B0_TREE) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 		--out $(BUILD)/signoff/oilbird_rsv_b0 || failed="$$failed signoff"; \
 	python3 scripts/scan_shift_sim.py --odb $(B0_RUN_DIR)/9_final.odb --chains $(RUN_DIR)/scan_chains.txt \
 		--models $(MACRO_MODELS) --out $(B0_CHECK_DIR)/scan_shift --threads $(THREADS) || failed="$$failed scan-shift"; \
