@@ -56,6 +56,11 @@ script-tests:
 	@! python3 scripts/compare_builds.py tests/cases/compare_builds/before tests/cases/compare_builds/after \
 		layout.gds parasitics.spef > /dev/null 2>&1 \
 		|| { echo "compare_builds.py passed a layout and parasitics that differ beyond their dates"; exit 1; }
+	@python3 scripts/compare_builds.py --digest tests/cases/compare_builds/before layout.gds parasitics.spef \
+		> $(BUILD)/compare_builds_digests.txt
+	@! python3 scripts/compare_builds.py --against $(BUILD)/compare_builds_digests.txt tests/cases/compare_builds/after \
+		> /dev/null 2>&1 \
+		|| { echo "compare_builds.py passed digests of a layout and parasitics that differ beyond their dates"; exit 1; }
 	python3 tests/b0_splice_unwired.py
 	python3 tests/b0_rule_spacing.py
 

@@ -102,3 +102,25 @@ skew-trace:
 		--after   $(SKEW_AFTER) \
 		--work    $(SKEW_WORK) \
 		--threads $(SKEW_THREADS)
+
+# ----------------------------------------------------------------------
+# Digests of a run's stage outputs
+# ----------------------------------------------------------------------
+
+# Written to runs/ so that a later run can be compared with this one
+# after its build folder is gone (compare_builds.py --against)
+STAGE_FILES_A0 := synth/$(DESIGN).synth.v 1_synth.hash 2_floorplan.hash 3_pdn.hash 4_gpl.hash \
+                  4_gpl.def 5_place.hash 5_place.def scan_chains.txt 6_cts.hash 6_cts.def 7_grt.hash \
+                  7_grt.def 7_grt.guide 8_route.hash 8_route.def 8_eco.hash 8_eco.def 8_eco_swaps.txt \
+                  8_eco.spef 9_final.hash 9_final.def 9_final.v 9_final_pg.v 9_final.sdc 9_final.spef \
+                  9_final.gds 9_final.odb
+STAGE_FILES_B0 := synth/$(DESIGN).synth.v 1_synth.hash 8_connect.hash 8_connect.def 8_connect_touched.txt \
+                  8_connect_attributes.txt 8_eco.hash 8_eco.def 8_eco_touched.txt 9_final.hash 9_final.def \
+                  9_final.v 9_final_pg.v 9_final.sdc 9_final.spef 9_final.gds 9_final.odb
+
+.PHONY: stage-digests
+
+stage-digests:
+	@test -n "$(RUN)" || { echo "stage-digests: give RUN=<number>"; exit 1; }
+	python3 scripts/compare_builds.py --digest $(RUN_DIR) $(STAGE_FILES_A0) > runs/stage-digests-run$(RUN)-a0.txt
+	python3 scripts/compare_builds.py --digest $(BUILD)/$(DESIGN)_b0 $(STAGE_FILES_B0) > runs/stage-digests-run$(RUN)-b0.txt
