@@ -61,6 +61,9 @@ script-tests:
 	@! python3 scripts/compare_builds.py --against $(BUILD)/compare_builds_digests.txt tests/cases/compare_builds/after \
 		> /dev/null 2>&1 \
 		|| { echo "compare_builds.py passed digests of a layout and parasitics that differ beyond their dates"; exit 1; }
+	@! python3 scripts/model_cause.py tests/cases/model_cause/block_missing_arrival.tsv \
+		tests/cases/model_cause/model.tsv > /dev/null 2>&1 \
+		|| { echo "model_cause.py read a load-response table with an arrival missing"; exit 1; }
 	python3 tests/b0_splice_unwired.py
 	python3 tests/b0_rule_spacing.py
 

@@ -202,6 +202,41 @@ handoff-model-test: $(MODEL_TEST_WORK)/$(DESIGN)_ss.lib $(MODEL_TEST_WORK)/model
 	@echo "handoff-model-test: the edited model was refused"
 
 # ----------------------------------------------------------------------
+# Cause of the models' clock-to-output differences
+# ----------------------------------------------------------------------
+
+# Times A0's block and its model at one corner with 0 and with 4 fF on
+# every output, and splits each output's difference into the driver's
+# delay and the wire between driver and port (scripts/model_cause.py).
+# An analysis: it judges nothing and hands nothing over.
+MODEL_CAUSE_WORK := $(RUN_DIR)/handoff_work
+
+# Session name, further variables
+model_cause_session = $(call handoff_script,model_cause.tcl,$(1),$(RUN_DIR),FLOW_SDC=$(RUN_DIR)/handoff_work/func_model.sdc $(2))
+
+# Corner, suffix
+define model_cause
+	$(call model_cause_session,cause_block_$(1),MODEL_CHECK_SIDE=block HANDOFF_CORNER=$(1) \
+		MODEL_WRAPPER=$(MODEL_CAUSE_WORK)/model_cause_$(2)_wrapper.v \
+		MODEL_CHECK_TABLE=$(MODEL_CAUSE_WORK)/model_cause_$(2)_block.tsv \
+		MODEL_CAUSE_TABLE=$(MODEL_CAUSE_WORK)/model_cause_$(2)_block_load.tsv)
+	$(call model_cause_session,cause_model_$(1),MODEL_CHECK_SIDE=model HANDOFF_CORNER=$(1) \
+		MODEL_FILE=$(MODEL_CAUSE_WORK)/$(DESIGN)_$(2).lib MODEL_WRAPPER=$(MODEL_CAUSE_WORK)/model_cause_$(2)_wrapper.v \
+		MODEL_CHECK_TABLE=$(MODEL_CAUSE_WORK)/model_cause_$(2)_model.tsv \
+		MODEL_CAUSE_TABLE=$(MODEL_CAUSE_WORK)/model_cause_$(2)_model_load.tsv)
+	python3 scripts/model_cause.py $(MODEL_CAUSE_WORK)/model_cause_$(2)_block_load.tsv \
+		$(MODEL_CAUSE_WORK)/model_cause_$(2)_model_load.tsv > $(MODEL_CAUSE_WORK)/model_cause_$(2).txt
+	@cat $(MODEL_CAUSE_WORK)/model_cause_$(2).txt
+endef
+
+.PHONY: model-cause
+
+model-cause: $(MODEL_CAUSE_WORK)/$(DESIGN)_ss.lib $(MODEL_CAUSE_WORK)/$(DESIGN)_ff.lib $(MODEL_CAUSE_WORK)/func_model.sdc \
+             flow/model_cause.tcl scripts/model_cause.py $(MODEL_CHECK_INPUTS)
+	$(call model_cause,slow,ss)
+	$(call model_cause,fast,ff)
+
+# ----------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------
 
