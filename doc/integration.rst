@@ -565,12 +565,16 @@ A chip team receives the views above, the chain list, the pin order and
 the spare list. It does not receive the SRAM macros' layout (the GDS holds
 them as empty cells, because the kit gives them as abstracts only), a
 model of scan shift, or an early clock-to-output in the models. In the
-hand-off of run 13 (*Run 14 and the hand-off of release 1.3's layout*,
-section 5) the timing models
-of both steppings fail their check at the ``xb_req`` outputs, by up to
-0.85 ps beyond the 2.0 ps allowed, so no model is handed over, and the
-block's port timing at the top has to come from the netlist, the SPEF and
-the constraint files.
+hand-offs of runs 13 and 14 (*Run 14 and the hand-off of release 1.3's
+layout*, section 5) the timing models of both steppings fail their check
+at the ``xb_req`` outputs, by up to 0.85 ps beyond the 2.0 ps allowed, so
+no model is handed over, and the block's port timing at the top has to
+come from the netlist, the SPEF and the constraint files. The models'
+clock-to-output tables count the top's load in place of the load that
+each output's driver sees inside the block, not on top of it, so every
+output arc is early, and the check's block side does not count the 4 fF
+set on the outputs once the SPEF is read, so the check understates the
+error.
 
 The chain list (``scan_chains.txt``) stays in A0's run folder
 ``build/oilbird_rsv/`` and serves both steppings, since B0 keeps every

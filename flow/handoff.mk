@@ -236,6 +236,18 @@ model-cause: $(MODEL_CAUSE_WORK)/$(DESIGN)_ss.lib $(MODEL_CAUSE_WORK)/$(DESIGN)_
 	$(call model_cause,slow,ss)
 	$(call model_cause,fast,ff)
 
+# Reports the path to one output of A0's block at SS with 0, 4, 0 and
+# 8 fF on the port (flow/model_load_probe.tcl)
+PROBE_PORT ?= xb_req_tile_y[7]
+
+.PHONY: model-load-probe
+
+model-load-probe: $(MODEL_CAUSE_WORK)/func_model.sdc flow/model_load_probe.tcl $(MODEL_CHECK_INPUTS)
+	$(call handoff_script,model_load_probe.tcl,load_probe,$(RUN_DIR),FLOW_SDC=$(MODEL_CAUSE_WORK)/func_model.sdc \
+		MODEL_CHECK_SIDE=block HANDOFF_CORNER=slow PROBE_PORT='$(PROBE_PORT)' \
+		MODEL_WRAPPER=$(MODEL_CAUSE_WORK)/load_probe_wrapper.v MODEL_CHECK_TABLE=$(MODEL_CAUSE_WORK)/load_probe_block.tsv)
+	@grep -E "^=== |^ +[0-9.]+ +[0-9.]+ +[0-9.]+ +[0-9.]+ . (output|xb_)" $(RUN_DIR)/logs/handoff_load_probe.log
+
 # ----------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------

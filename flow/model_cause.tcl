@@ -26,10 +26,24 @@ foreach load {0 4} {
         set driver none
         set cell none
         if {$side eq "block"} {
-            set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"]
+            # The output pins on the port's net in the database
+            set drivers {}
+            set net [[[ord::get_db_block] findBTerm $name] getNet]
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+                        if {$pin eq ""} {
+                            utl::error FLW 230 "$name: no timing pin $pin_name"
+                        }
+                        lappend drivers $pin
+                    }
+                }
+            }
             if {[llength $drivers] == 1} {
-                set driver [get_full_name $drivers]
-                set cell [get_property [get_cells -of_objects $drivers] ref_name]
+                set driver [lindex $drivers 0]
+                set cell [get_property [get_cells -of_objects $driver] ref_name]
             } elseif {[llength $drivers] > 1} {
                 utl::error FLW 227 "$name has [llength $drivers] drivers"
             }
@@ -41,7 +55,7 @@ foreach load {0 4} {
             set port_arrival [port_value $port slack_max_$edge late $period]
             set driver_arrival none
             if {$driver ne "none"} {
-                set driver_arrival [get_property [get_pins $driver] arrival_max_$edge]
+                set driver_arrival [get_property $driver arrival_max_$edge]
             }
             foreach value {port_arrival driver_arrival} {
                 set number [set $value]
@@ -51,7 +65,8 @@ foreach load {0 4} {
                     set $value none
                 }
             }
-            puts $stream [join [list $name $load $edge $port_arrival $driver $cell $driver_arrival] \t]
+            set driver_name [expr {$driver eq "none" ? "none" : [get_full_name $driver]}]
+            puts $stream [join [list $name $load $edge $port_arrival $driver_name $cell $driver_arrival] \t]
         }
     }
 }

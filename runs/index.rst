@@ -38,7 +38,8 @@ Run  Commit      LANES   Stage reached  WNS (ps)  TNS    Hold  Overflow  DRC    
 12   02a5a01     4       9_final        +0.0      0      +3.3  0         0      13,537      14,068      hold-recovery.rst
 13   1b9a856     4       9_final        +29.0     0      +3.3  0         0      13,537      14,068      release-1.3.rst
 13   1b9a856     4       B0 9_final     +29.0     0      +2.9  --        0      --          --          release-1.3.rst
-14   eba5df9     4       9_final        +29.0     0      +3.3  0         0      13,537      14,068      release-1.4.rst
+14   2743813     4       9_final        +29.0     0      +3.3  0         0      13,537      14,068      release-1.4.rst
+14   2743813     4       B0 9_final     +29.0     0      +2.9  --        0      --          --          release-1.4.rst
 ===  ==========  ======  =============  ========  =====  ====  ========  =====  ==========  ==========  =====================
 
 A dash means the stage that gives the figure was not reached, or, for
@@ -70,5 +71,7 @@ final area from its A0 sign-off run at ``02a5a01``, which failed only
 the comparison with the recorded figures of run 11; its placed area is
 run 11's, whose placement it repeats byte for byte. Run 13 gives the
 same figures as run 11, from its one ``make signoff``. Run 14 gives the
-same figures from its ``make signoff``, whose A0 outputs repeat run 13's
-byte for byte apart from dates; its B0 row follows once B0 is signed off.
+same figures from its one ``make signoff`` in a fresh clone of
+``2743813``, whose final databases of both steppings are byte-identical
+to run 13's. A first attempt at run 14, from ``eba5df9``, lost its build
+folder before B0 was signed off and has no row.

@@ -17,7 +17,9 @@ corner, and prints for each interface output and edge, in ps:
 
 diff4 equals diff0 plus model less block. This is an analysis and judges
 nothing, but a table that cannot be read, a port missing from either
-side or a value missing at either load stops it with an error.
+side or a value missing at one load or on one side only stops it with an
+error. An output with no arrival on either side (a tied output) is
+counted and left out.
 
     model_cause.py [--tolerance PS] [--rows N] BLOCK_TABLE MODEL_TABLE"""
 
@@ -38,11 +40,18 @@ def read_table(path, side):
         if len(fields) != len(COLUMNS):
             sys.exit(f"model_cause: {path} row {number} has {len(fields)} fields: {line!r}")
         row = dict(zip(COLUMNS, fields))
-        try:
-            port_arrival = float(row["port_arrival"])
-            driver_arrival = float(row["driver_arrival"]) if side == "block" else None
-        except ValueError:
-            sys.exit(f"model_cause: {path} row {number} has no arrival: {line!r}")
+        # A port without a timed path (a tied output) has no arrival, at
+        # its driver neither; main() accepts that only where the other
+        # side has none as well
+        values = [row["port_arrival"]] + ([row["driver_arrival"]] if side == "block" else [])
+        if all(value == "none" for value in values):
+            port_arrival = driver_arrival = None
+        else:
+            try:
+                port_arrival = float(row["port_arrival"])
+                driver_arrival = float(row["driver_arrival"]) if side == "block" else None
+            except ValueError:
+                sys.exit(f"model_cause: {path} row {number} has no arrival: {line!r}")
         if row["load"] not in ("0", "4") or row["edge"] not in ("rise", "fall"):
             sys.exit(f"model_cause: {path} row {number} has load {row['load']} and edge {row['edge']}")
         rows[(row["port"], row["edge"], row["load"])] = (port_arrival, driver_arrival, row["driver_cell"])
@@ -64,7 +73,14 @@ def main():
         sys.exit(f"model_cause: the two tables hold other ports or loads, for instance {missing}")
 
     results = []
+    untimed = []
     for port, edge in sorted({(key[0], key[1]) for key in block}):
+        arrivals = [side[(port, edge, load)][0] for side in (block, model) for load in ("0", "4")]
+        if all(arrival is None for arrival in arrivals):
+            untimed.append(f"{port} {edge}")
+            continue
+        if any(arrival is None for arrival in arrivals):
+            sys.exit(f"model_cause: {port} {edge} has an arrival on one side or at one load only")
         b0, d0, cell = block[(port, edge, "0")]
         b4, d4, _ = block[(port, edge, "4")]
         m0 = model[(port, edge, "0")][0]
@@ -74,6 +90,8 @@ def main():
 
     print(f"# scripts/model_cause.py {args.block} {args.model}")
     print(f"# {len(results)} output edges; values in ps; load response = arrival with 4 fF less that with 0 fF")
+    print(f"# {len(untimed)} output edges without an arrival on either side (tied outputs): "
+          f"{', '.join(untimed[:6])}{' ...' if len(untimed) > 6 else ''}")
     header = f"  {'port':<22} {'edge':<5} {'driver cell':<22} {'block':>7} {'driver':>7} {'wire':>7} {'model':>7} {'diff0':>7} {'diff4':>7}"
     print(header)
     for row in sorted(results, key=lambda row: row["diff4"])[:args.rows]:
