@@ -10,84 +10,144 @@ Run 14 and the hand-off of release 1.3's layout
 1 What was run
 ==============
 
-Run 14 is a rebuild of release 1.3 in a fresh clone of ``eba5df9`` with an
-empty build folder, by one ``make signoff SIGNOFF_ARGS=--record`` with 8
-threads and 12 for detailed routing. No other place-and-route or sign-off
-run shared the machine. Analysis sessions of one to three threads and
-under 2 GB each ran beside it, one or two at a time and marked as the
-first that the kernel stops when memory runs out: the hand-off scripts'
-development, the skew trace of section 7 and the hand-off of run 13's
-databases of sections 4 to 6. The hand-off changes no input of any stage
-from synthesis to ``9_final``, so run 14 reads the same stage inputs as
-run 13.
+Run 14 is a rebuild of release 1.3 from a fresh clone of ``2743813`` with
+an empty build folder, by one ``make signoff SIGNOFF_ARGS=--record`` with
+8 threads, 12 for detailed routing and 7 for each sign-off, alone on the
+machine: no other session ran while it did. ``2743813`` holds release
+1.3's RTL, constraints and flow; after release 1.3 it adds the hand-off
+scripts, which no stage reads, and the order of ``make signoff``'s steps
+after A0's final stage (section 3). ``make handoff`` with 4 jobs and
+``make handoff-manifest RUN=14`` then ran in the same clone, alone as
+well apart from the analysis of section 5.
 
-``make handoff`` and ``make handoff-manifest`` at ``bfb5273`` ran on run
-13's final databases and sign-off folders of both steppings, in a scratch
-build folder that links to them. Since run 14's A0 databases are
-byte-identical to run 13's (section 2), these views are the views of run
-14's A0 as well. They ran with ``make -k -j 2 THREADS=2`` beside run 14's
-routing and A0 sign-off, and took 40 minutes for both steppings.
+A first attempt at run 14, from a fresh clone of ``eba5df9`` on an
+earlier machine, built both steppings and passed A0's sign-off, but its
+build folder was lost with that machine while B0's sign-off ran. Its
+stage comparison with run 13 (``release-1.4/stages_run14.txt``,
+``stages_run14_b0.txt``) and its times are kept below as "first attempt".
+It ran one step after another after A0's GDS, which needed about 2 h 50
+min there.
+
+The two release runs (``signoff run --release``) then ran in the same
+clone, side by side with 7 threads each and their own output folders,
+after ``make signoff`` had renewed ``runs/signoff.csv`` and after ``make
+handoff``. The analysis sessions of section 5 (one to three at a time,
+under 2 GB each) ran beside them.
 
 2 Stages
 ========
 
-``scripts/compare_builds.py`` compared each stage output of run 14 with
-run 13's (``release-1.4/stages_run14.txt``). Every DEF from global
-placement to the final stage, the synthesized and final netlists, the
-chain list, the repair stage's swap list and the final database are
-byte-identical. The SPEFs of the repair and final stages, the final SDC
-and the GDS differ only in their dates: the SPEF's ``*DATE`` line, the
-SDC's date comment and the GDS library and cell time stamps.
+Run 13's build folder is gone with the earlier machine, so run 14 is
+compared with run 13 through the SHA-256 values of run 13's hand-off
+manifest. Run 14's final databases of both steppings have run 13's
+SHA-256 (A0 ``2ea2cb83...``, B0 ``4205e995...``), and so do the abstract,
+the netlist and all twelve constraint files of its hand-off. Only the
+GDS and SPEF of each stepping differ, by their dates: the SPEF is one
+byte shorter (its ``*DATE`` line). The first attempt had already shown
+every stage output from synthesis to the final stage byte-identical to
+run 13's apart from the dates in its SPEF, SDC and GDS.
 
-=============  ==========  ==========  ==========  ========
-Stage          Run 13      Run 14      Peak        Output
-=============  ==========  ==========  ==========  ========
-1_synth        2:34        2:39        0.4 GB      same
-4_gpl          23:28       21:48       1.5 GB      same
-5_place        1:42        1:53        1.2 GB      same
-6_cts          32:16       33:00       2.2 GB      same
-7_grt          8:01        8:29        3.0 GB      same
-8_route        1:54:57     1:52:16     38.2 GB     same
-8_eco          4:29        6:04        3.1 GB      dates only
-9_final        4:18        5:36        2.7 GB      dates only
-=============  ==========  ==========  ==========  ========
+Each stage output of run 14 is now written down as two SHA-256 values,
+of its bytes and of its bytes without dates, in
+``runs/stage-digests-run14-a0.txt`` and ``stage-digests-run14-b0.txt``
+(``scripts/compare_builds.py --digest``; ``make stage-digests RUN=14``
+writes both). A later run can be compared with them by
+``compare_builds.py --against`` once run 14's build folder is gone.
 
-B0's stages took 22 minutes in all (``release-1.4/stages_run14_b0.txt``).
-Their patched synthesis, connection, repair and final databases, DEFs
-and netlists are byte-identical to run 13's B0, and the final SDC, SPEF
-and GDS differ in dates only. The list of the 103 nets that B0's routing
-touched holds the same nets in another order, the one difference beyond
-dates in either stepping.
+=============  ==========  ===============  ==========  ==========
+Stage          Run 13      First attempt    Run 14      Peak
+=============  ==========  ===============  ==========  ==========
+1_synth        2:34        2:39             3:01        0.3 GB
+4_gpl          23:28       21:48            21:10       1.5 GB
+5_place        1:42        1:53             1:24        1.2 GB
+6_cts          32:16       33:00            23:32       2.2 GB
+7_grt          8:01        8:29             6:27        3.0 GB
+8_route        1:54:57     1:52:16          1:40:01     37.8 GB
+8_eco          4:29        6:04             4:32        3.1 GB
+9_final        4:18        5:36             3:58        2.7 GB
+=============  ==========  ===============  ==========  ==========
 
 Peaks are run 14's, in GiB as in earlier records. The clock tree stage is
-the sum of its two sessions (run 14: 24:23 and 8:37). Detailed routing
-peaked at 38.2 GB in run 14, against 37.5 GB in run 13, with the same
-inputs and thread count, which leaves about 9 GB of the machine's 47 GB
-for anything else while it runs. A0's GDS was written 3 h 15 min after
-the start.
+the sum of its two sessions (run 14: 18:15 and 5:17), the repair stage
+of its two (4:25 and 0:07). Detailed routing peaked at 37.8 GB, against
+38.2 GB in the first attempt and 37.5 GB in run 13, so about 9 GB of the
+machine's 47 GB stay free while it runs. A0's GDS was written 2 h 47 min
+after the start.
 
-3 Sign-off of A0
-================
+B0's stages took 28 minutes from A0's GDS to B0's, 19 of them in their
+sessions (synthesis 1:58, connection 0:51, four rounds of incremental
+routing of 3:49, 4:01, 2:02 and 2:39, repair 0:28, final 3:28). Their routing sessions peaked at 7.1 GB, so they could run
+beside A0's sign-off; that was not tried. The list of B0's touched nets
+holds 103 nets, as in run 13.
 
-A0's sign-off in ``make signoff`` took 65 minutes with 8 threads
-(``release-1.4/signoff_checks_a0.txt``). Its verdict was:
+3 Sign-off of both steppings
+============================
+
+``2743813`` changes the order of ``make signoff`` after A0's final stage,
+because run 14's first attempt needed about 2 h 50 min from A0's GDS to
+the end, so that ``make signoff``, ``make handoff`` and both release runs
+did not fit one working session. B0's stages now run first, alone, and
+then both steppings' sign-offs run side by side with 7 threads each
+(``SIGNOFF_THREADS``). A0's own scripts follow A0's sign-off while B0's
+sign-off and scripts go on, and B0's steps run as
+``make b0-signoff-steps``, which does not evaluate the stage hashes
+again, so that the two makes never rewrite one hash file at once. In run
+14 this part took 1 h 38 min, from A0's GDS at 00:49 to the end of
+``make signoff`` at 02:27; the whole command took 4 h 25 min.
+
+Both recorded sign-offs ran side by side, each writing its rows of
+``runs/signoff.csv`` at its end, and left the file byte-identical to the
+committed one: every recorded figure of both steppings equals run 13's.
 
 ::
 
     SIGNOFF PASS oilbird_rsv: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
+    SIGNOFF PASS oilbird_rsv_b0: 29 passed; not applicable: antenna,
+    rebuilt, levels, faults, record
 
-Each check passed with the same number of items as in run 13. Of the 98
-figures in the command's report, 97 equal run 13's; the other is the RTL
-simulation's run time (4.3 s against 4.8 s). Setup is +29.0 ps at SS,
-hold +3.3 ps at FF, cell area 14,068 um2, wire 593,404 um and power
-88.826 mW, as in run 13, and the recorded sign-off left
-``runs/signoff.csv`` unchanged.
+A0's sign-off took 64 minutes and B0's 59 (``release-1.4/signoff_checks_a0.txt``,
+``signoff_checks_b0.txt``). Setup is +29.0 ps at SS on both, hold +3.3
+ps (A0) and +2.9 ps (B0) at FF, cell area 14,068 um2, wire 593,404 um
+(A0) and 595,190 um (B0), power 88.826 and 88.832 mW, as in run 13.
 
-The project's scripts in ``make signoff`` then passed on A0: bump points,
-scan shift through 17 of 17 chains, the four-state reset check, and the
-design figures with 24 of 24 (``release-1.4/figures_a0.txt``), whose
-table is run 13's line for line, the gpu_clk skew at 46.3 ps among them.
+The project's scripts then passed on both steppings: bump points, scan
+shift through 17 of 17 chains, the four-state reset check, the spare
+count on B0, and the design figures, 24 of 24 on A0 and 17 of 17 on B0
+(``release-1.4/figures_a0.txt``, ``figures_b0.txt``). A0's table is run
+13's line for line; the gpu_clk skew is 46.3 ps on both steppings, the
+south port skew 26.1 ps (A0) and 25.8 ps (B0).
+
+The release runs (``release-1.4/release_a0.txt``, ``release_b0.txt``)
+took 62 (A0) and 58 (B0) minutes side by side and gave:
+
+::
+
+    SIGNOFF PASS oilbird_rsv: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    SIGNOFF PASS oilbird_rsv_b0: 30 passed; not applicable: antenna,
+    rebuilt, levels, faults
+
+Their record checks passed 19 of 19 figures each against
+``runs/signoff.csv`` as run 14's recorded sign-offs left it, which is the
+committed file.
+
+=============================  ======================  ======================
+Check                          Run 13                  Run 14
+=============================  ======================  ======================
+A0 sign-off                    PASS, 28 passed         PASS, 28 passed
+B0 sign-off                    PASS, 29 passed         PASS, 29 passed
+A0 release run                 PASS, 29 passed         PASS, 29 passed
+B0 release run                 PASS, 30 passed         PASS, 30 passed
+Design figures (own script)    pass, gpu_clk 46.3 ps   pass, gpu_clk 46.3 ps
+=============================  ======================  ======================
+
+``make -n signoff`` is not a dry run: make runs every recipe line that
+names ``$(MAKE)``, and the sign-off recipe is one shell line, so the
+sign-off command itself runs. Tried while this order was written, it ran
+a recorded sign-off on an empty build folder, which failed and removed
+A0's rows from the working copy of ``runs/signoff.csv``; the file was
+restored from the repository. This holds for the earlier order too.
 
 4 Hand-off constraints
 ======================
@@ -103,9 +163,15 @@ file keeps every line of the source, sets propagated clocks in place of
 the ``source`` line, and names the picked registers. Its header names the
 database (with its SHA-256) and the parasitics it was written from.
 
-The table gives the registers picked on run 13's final databases, the
-same in both modes. Each equals the register in sign-off's own
-constraints of that mode and corner.
+The hand-off was first made at ``bfb5273`` from run 13's databases, and
+then by ``make handoff`` in run 14's clone of ``2743813`` from run 14's.
+Every constraint file of run 14's hand-off is byte-identical to run 13's,
+and every report of its checks below (picks, equivalence, models) is the
+same file as run 13's, so the tables hold for both runs.
+
+The table gives the registers picked, the same in both modes. Each
+equals the register in sign-off's own constraints of that mode and
+corner.
 
 ========  ======  ==========================================  ===========================
 Stepping  Corner  gpu_clk                                     ref_clk
@@ -178,7 +244,8 @@ The check (``flow/model_check.tcl``, ``scripts/model_check.py``) times
 the block flat on the hand-off database and parasitics, and the model
 through a wrapper that holds one instance of it, each in its own session
 at one corner under the model's constraints, with 0 ps port delays, no
-clock uncertainty, no input slew and 4 fF on every output. It compares
+clock uncertainty, no input slew and 4 fF set on every output (which the
+block side does not count; see below). It compares
 setup and hold at every crossbar, AXI and command input and the late
 clock-to-output at every such output, 1,486 ports in all, and lists the
 worst and an ordinary port of each interface. The tolerance of 2.0 ps was
@@ -202,13 +269,50 @@ B0        FF      0.00 ps       -2.85 ps         29 of 670               fail
 ========  ======  ============  ===============  ======================  =======
 
 Every value beyond the tolerance is at an ``xb_req_core``,
-``xb_req_tile_x`` or ``xb_req_tile_y`` output. The difference fits a
-model that puts the top's load on the driver and leaves out the
-resistance of the wire between driver and pin, which the flat timing
-sees; that was inferred from the sizes of the differences, not shown on
-a net. The other crossbar outputs (``xb_req_valid`` -0.88 ps at FF), the
-AXI outputs (-0.86 ps) and ``cmd_ready`` (-1.10 ps) stay within it. The tables are ``release-1.4/model_check_a0_ss.txt`` and
-the three files beside it.
+``xb_req_tile_x`` or ``xb_req_tile_y`` output. The other crossbar outputs
+(``xb_req_valid`` -0.88 ps at FF), the AXI outputs (-0.86 ps) and
+``cmd_ready`` (-1.10 ps) stay within it. The tables are
+``release-1.4/model_check_a0_ss.txt`` and the three files beside it.
+
+The earlier record of this release put the difference down to the wire
+resistance between driver and pin, inferred from its size. On run 14
+that was tested and does not hold; the check's block side is itself at
+fault (``release-1.4/model_load_probe.txt``, ``model_cause_ss.txt``):
+
+- ``make model-load-probe`` reports the path to ``xb_req_tile_y[7]`` in
+  the model check's own block session at SS with 0, 4, 0 and 8 fF set on
+  the port. Its driver, ``output1718`` (``BUFx2_ASAP7_75t_L``), sees
+  16.476 fF each time, and the port's arrival stays at 475.281 ps. With
+  the SPEF read, ``set_load`` on the output port does not reach the
+  timing, so the block side of the check times the block with no load
+  from the top, not with the 4 fF that the check says both sides carry.
+  Why the load is not counted was not traced.
+- ``make model-cause`` times A0's block and model at 0 and at 4 fF on
+  every output. On the block, each of the 670 timed output edges has the
+  same arrival at both loads, at SS and at FF. At the worst ``xb_req``
+  output the model's arrival rises by 10.2 ps (rise) and 7.8 ps (fall)
+  at SS, 4.6 and 4.1 ps at FF, and at 0 fF it is 12.6 ps (SS) and 7.5 ps
+  (FF) earlier than the block's. Every timed output is earlier in the
+  model than in the block at 0 fF (670 of 670 beyond 2.0 ps).
+- This is the model writer's rule, read in OpenSTA's source for
+  ``write_timing_model`` (``MakeTimingModel.cc``): each clock-to-output
+  table value is the arrival at the port without port load, plus the
+  driver's delay at the table's load, less the driver's delay at the
+  load that the driver sees in the block (here 16.476 fF). The table
+  therefore counts the top's load in place of the block's own output
+  net, not on top of it, and is early by the driver's delay between the
+  top's load and the block's own. At 4 fF and a BUFx2 driver that is
+  about 2.4 ps against a block with no load; against a block that
+  carries the 4 fF it would be larger still, by the driver's delay
+  between 16.5 and 20.5 fF, which was not measured.
+
+So the models are early at every output whose driver sees more load in
+the block than the top adds, and the check understates by how much,
+since its block side carries no top load. The xb_req outputs fail only
+because their drivers are the smallest (BUFx2) and their nets among the
+longest. A model that a chip team can use needs the writer to take the
+block's own load into account, or the top to pass it the driver's total
+load; neither was tried. Setup and hold at the inputs are not affected.
 
 The writer keeps one clock-to-output arc an edge, the late one, which
 the top also reads as the early. The early values are printed, not
@@ -230,10 +334,16 @@ runs of the check end in a failure, and the test judges the edited row.
 hand-off folders with its size, SHA-256 and the checks whose evidence
 holds its pass line, with the chain list and the committed pin order and
 spare list. ``scripts/handoff_manifest.py`` (``make handoff-manifest
-RUN=13``) wrote it from the hand-off of run 13 at ``bfb5273``. The
-database and GDS of each stepping carry the sign-off verdict of the run
-that judged a file of the same SHA-256. It lists eight faults, the four
-models that are not handed over because their check failed.
+RUN=14``) wrote it from the hand-off of run 14 in its clone of
+``2743813``. The database and GDS of each stepping carry the sign-off
+verdict of the run that judged a file of the same SHA-256. It lists
+eight faults, the four models that are not handed over because their
+check failed. Against the manifest of run 13's hand-off it differs only
+in the SHA-256 of each stepping's GDS and SPEF and the SPEF's size, one
+byte less, from their dates.
+
+``make handoff`` took 22 minutes for both steppings with 4 jobs, and
+failed, as it must while the models fail their check.
 
 7 The gpu_clk skew of runs 11 and 13
 ====================================
@@ -284,19 +394,13 @@ of a change aimed at the skew, and a later run can lose it.
 8 Not run
 =========
 
-When this record was written, run 14's ``make signoff`` had passed A0's
-sign-off and the project's scripts on A0, had built B0, and was running
-B0's recorded sign-off. Still to run are B0's sign-off verdict and
-scripts, ``make handoff`` and ``make handoff-manifest`` on run 14's own
-folders, and ``signoff run --release`` on both configurations. Release
-1.4 is therefore not made, and the manifest in ``runs/`` is that of run
-13's hand-off, whose views run 14 is expected to repeat apart from the
-dates in its SPEF and GDS.
-
 The TT constraint files were written and their picks checked against
 sign-off's, but not timed against their sources. The timing model check
 judges the late clock-to-output only, and the early values it prints are
 not judged. The model check and the hand-off have no case in CI, since
-they need routed databases. The two-free-slot rule of B0 still has no
+they need routed databases. ``make handoff-sdc-refusal`` and
+``make handoff-model-test`` were run on run 13's hand-off only. The
+skew trace of section 7 was not repeated on run 14, whose clock tree is
+run 13's byte for byte. The two-free-slot rule of B0 still has no
 property in the message model, and the xb_rsp class of hold buffers
 (1,452) is unchanged.

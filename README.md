@@ -15,29 +15,32 @@ at SS, 0.63 V, 100 C.
 The picture is `make picture-final`'s 64-colour copy of run 13's final
 layout of stepping A0.
 
-Release 1.3 is commit `eba5df9` (run 13, `runs/release-1.3.rst`), which
-follows release 1.2 (`d5dde8e`, run 11), release 1.1 (run 10) and
-release 1.0 (run 9, `eedd4ca`). The sign-off command gives SIGNOFF PASS on
-both steppings of run 13 in their sign-off and release runs, and the
-project's own design figures pass on both, so both steppings are signed
-off at release 1.3. This commit is not a release. It adds the hand-off's
-stand-alone constraints, the timing models' check and the hand-off
-manifest, and records run 14 so far (`runs/release-1.4.rst`). The figures
-below are run 13's, whose layout run 14 repeats byte for byte.
+This commit is release 1.4 (run 14, `runs/release-1.4.rst`). It follows
+release 1.3 (`eba5df9`, run 13), release 1.2 (`d5dde8e`, run 11),
+release 1.1 (run 10) and release 1.0 (run 9, `eedd4ca`). Release 1.4
+changes the hand-off and nothing that builds the layout: run 14 rebuilt
+release 1.3 from a fresh clone with an empty build folder, and its final
+databases of both steppings are byte-identical to run 13's. The sign-off
+command gives SIGNOFF PASS on both steppings of run 14 in their sign-off
+and release runs, and the project's own design figures pass on both, so
+both steppings are signed off at release 1.4. The figures below are run
+14's, which equal run 13's.
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-run 13 (`runs/release-1.3.rst`, `runs/index.rst`), which built both
+run 14 (`runs/release-1.4.rst`, `runs/index.rst`), which built both
 steppings in an empty build folder from a fresh clone of commit
-`8221a47`, moved to `1b9a856` before its clock tree stage, where one
-`make signoff` ran both steppings' sign-off and the project's scripts.
-Against run 11 it adds the scan order by clock arrival, a setup margin
-in hold repair and a setup check in the repair stage's scan swaps
-(`runs/hold-recovery.rst`). The function figures (bench, coverage,
-mutants) are those of each stepping's sign-off run.
+`2743813` by one `make signoff SIGNOFF_ARGS=--record`, alone on the
+machine. Its databases, sign-off figures and design figures equal run
+13's (`runs/release-1.3.rst`), so the run 13 column of earlier releases
+carries over unchanged. Against run 11, run 13 added the scan order by
+clock arrival, a setup margin in hold repair and a setup check in the
+repair stage's scan swaps (`runs/hold-recovery.rst`). The function
+figures (bench, coverage, mutants) are those of each stepping's sign-off
+run.
 
-| Target | Specification | A0 (run 13) | B0 (run 13) |
+| Target | Specification | A0 (run 14) | B0 (run 14) |
 |---|---|---|---|
 | gpu_clk setup at SS, 943 ps | WNS >= 0 at sign-off | +29.0 ps, every mode and corner met (run 11: +27.1 ps) | +29.0 ps, every mode and corner met (run 11: +24.7 ps) |
 | Hold | >= 0 at sign-off | +3.3 ps at FF, every mode and corner met (run 11: +0.2 ps) | +2.9 ps at FF, every mode and corner met (run 11: +0.4 ps) |
@@ -69,7 +72,7 @@ mutants) are those of each stepping's sign-off run.
 
 ## Status
 
-Both steppings are signed off (run 13). Closed at this commit:
+Both steppings are signed off (run 14, as run 13). Closed at this commit:
 - Specification, interface, unit interfaces, test plan, protocol model,
   design review table and integration notes (`doc/`).
 - Murphi models of the write, response, bitmap and fence protocol
@@ -115,19 +118,30 @@ Both steppings are signed off (run 13). Closed at this commit:
   surface waits for its fence's response. `make model` finds no error
   (B0 model 1,483,423 states, A0 2,705,467), and the property fails with
   the hold removed or released early (`make model-faults`).
-- The hand-off of run 13's layout (`make handoff`, `runs/release-1.4.rst`,
+- The hand-off of run 14's layout (`make handoff`, `runs/release-1.4.rst`,
   sections 4 to 6), listed with sizes, SHA-256 and passed checks in
-  `runs/handoff-manifest.txt`. Its constraint files stand alone, one a
-  mode and corner, each naming the register that sign-off picks there;
-  all 12 picks equal sign-off's, and the SS and FF files time every
-  endpoint as their source files do. The timing views now read the RVT
-  views (39 ports had no arc before) and are written without the output
-  load (8 to 12 ps on every output before) and without derates.
-- Run 14, from a fresh clone of release 1.3, repeats every stage output
-  of run 13 byte for byte, or with only dates changed, in both steppings;
-  only B0's list of touched nets comes in another order
-  (`scripts/compare_builds.py`, `runs/release-1.4.rst`, section 2). Its
-  A0 sign-off gives SIGNOFF PASS with 28 checks passed, as run 13's.
+  `runs/handoff-manifest.txt` (see Hand-off below). Its constraint files
+  stand alone, one a mode and corner, each naming the register that
+  sign-off picks there; all 12 picks equal sign-off's, and the SS and FF
+  files time every endpoint as their source files do. The timing views
+  read the RVT views (39 ports had no arc before) and are written without
+  the output load (8 to 12 ps on every output before) and without
+  derates. Every view but the GDS and SPEF, whose dates differ, is
+  byte-identical to that of run 13's hand-off.
+- Run 14, from a fresh clone of `2743813` with an empty build folder:
+  one `make signoff SIGNOFF_ARGS=--record` took 4 h 25 min alone on the
+  machine and passed every step, and its final databases of both
+  steppings have run 13's SHA-256. Its sign-offs give SIGNOFF PASS with
+  28 (A0) and 29 (B0) checks passed and leave `runs/signoff.csv`
+  unchanged, and its release runs SIGNOFF PASS with 29 and 30; scan shift (17 of 17 chains), the reset check and the design
+  figures (24 of 24, 17 of 17) pass on both. Each stage output is written
+  down as digests in `runs/stage-digests-run14-a0.txt` and `-b0.txt`, so
+  that a later run can be compared with run 14 without its build folder
+  (`scripts/compare_builds.py --against`).
+- `make signoff` runs B0's stages once A0's final stage is built and
+  then both steppings' sign-offs side by side, which took 1 h 38 min
+  after A0's GDS in run 14, against about 2 h 50 min one after the other
+  in its first attempt (`runs/release-1.4.rst`, section 3).
 - The 2.2 ps of gpu_clk skew between runs 11 and 13 is traced to named
   clock nets and one gate delay buffer (`make skew-trace`,
   `runs/release-1.4.rst`, section 7).
@@ -137,19 +151,26 @@ Both steppings are signed off (run 13). Closed at this commit:
   (run 11's record, section 7).
 
 Open:
-- Release 1.4 is not made. Run 14 has passed A0's sign-off and built B0;
-  B0's sign-off, `make handoff` on run 14, the two release runs and the
-  manifest from run 14 are still to run (`runs/release-1.4.rst`,
-  section 8).
-- The timing models fail their check against the block's own port
-  timing: setup and hold agree exactly, but at the `xb_req` outputs the
-  late clock-to-output is up to 2.40 ps (SS) and 2.85 ps (FF) early,
-  against the 2.0 ps allowed, because the model leaves out the wire's
-  resistance between driver and pin. No model is handed over, so a chip
+- The timing models are not handed over. Their check against the
+  block's own port timing fails at the `xb_req` outputs, where the late
+  clock-to-output is up to 2.40 ps (SS) and 2.85 ps (FF) early against
+  the 2.0 ps allowed; setup and hold agree exactly. `make model-cause` and
+  `make model-load-probe` on run 14 show why: the model writer counts
+  the top's load in place of the block's own output net (16.5 fF at the
+  worst port) instead of on top of it, so every output is early by the
+  driver's delay between the two; and the check's block side does not
+  see the 4 fF set on the outputs at all once the SPEF is read, so the
+  check understates the error (`runs/release-1.4.rst`, section 5). A chip
   team has to time the block's ports on the netlist, the SPEF and the
-  constraint files. The models hold no early clock-to-output at all (up
-  to 288 ps optimistic for hold at the top), so hold from the outputs
-  needs the netlist in any case.
+  constraint files. The models also hold no early clock-to-output (up to
+  288 ps optimistic for hold at the top).
+- The model check's output rows compare the model at 4 fF with the block
+  at no load; until its block side counts the load, a model that passes
+  it may still be early at outputs.
+- `make -n signoff` runs the sign-off: its recipe is one shell line that
+  names `$(MAKE)`, which make runs even with `-n`. With `SIGNOFF_ARGS=--record`
+  on an empty build folder it rewrites `runs/signoff.csv` without A0's
+  rows.
 - The gpu_clk skew meets 47 ps by 0.7 ps only. The 2.2 ps gained since
   run 11 come from routing on the clock nets of two subtrees and from one
   gate delay buffer placed 3.4 um nearer its gate, not from a change
@@ -178,6 +199,33 @@ Open:
   the model check, which keeps its own on purpose), because moving the
   flow's into a shared file would change the inputs of every stage
   from the clock tree on.
+
+## Hand-off
+
+`make handoff` builds, for each stepping, a hand-off folder from the
+final database, and `runs/handoff-manifest.txt` lists what is in it, as
+made from run 14 at `2743813`, with each file's size, SHA-256 and the
+checks it passed (integration notes, section 11). A chip team gets, for
+A0 and for B0:
+
+- the final database and the GDS, which sign-off passed (the SRAM macros
+  are empty cells in the GDS, since the kit gives them as abstracts);
+- the abstract LEF, read back with the same pins as the database;
+- the netlist without taps, fill and decap, and its SPEF, read back
+  together with every constraint file;
+- six constraint files, one for each of the modes func and scan_shift
+  at SS, TT and FF, which source no file and name the register that
+  sign-off picks at that corner; the SS and FF files time every endpoint
+  as sign-off's own constraints do, the TT files were not timed;
+- from A0's run folder and the repository, the scan chain list (both
+  steppings), the transcribed south pin order and B0's spare list.
+
+It does not get the Liberty timing models: at both corners of both
+steppings their clock-to-output at `xb_req` outputs is up to 2.40 ps
+(SS) and 2.85 ps (FF) early against the block's own timing, beyond the
+2.0 ps allowed, so they are not copied into the hand-off folder and
+`make handoff` fails (the manifest's eight faults). Port timing at the
+top has to come from the netlist, the SPEF and the constraint files.
 
 The block is flat, so no flat-timing script across levels is needed.
 
@@ -221,14 +269,16 @@ row starts with `tool:` and names the project's own check that stands in;
 where a locked limit misstates the specification, the row starts with
 `limit:`.
 
-`make signoff` rebuilds every result from a clean checkout to GDS (3 h
-15 min for A0 in run 13 on a shared machine, one to one and a half hours
-in runs 10 and 11, half or more of it in detailed routing on 12
-threads), checks the bump points of the sign-off configuration against
-the grid, runs the whole sign-off command and then the project's own
-scripts, and then does the same for stepping B0 (`make b0-signoff`),
-which it builds from A0's final database in 15 to 40 minutes. It fails if
-any step does, and runs outside CI.
+`make signoff` rebuilds every result from a clean checkout to GDS (2 h
+47 min for A0 in run 14, 3 h 15 min in run 13, half or more of it in
+detailed routing on 12 threads), checks the bump points of the sign-off
+configuration against the grid, builds stepping B0 from A0's final
+database (28 minutes in run 14), and then runs both steppings' sign-off
+commands side by side with 7 threads each, followed by the project's own
+scripts on each (`make b0-signoff-steps` for B0). Run 14's took 4 h 25
+min in all, alone on the machine, with a peak of 37.8 GiB in detailed
+routing. It fails if any step does, and runs outside CI. It is not a
+dry run under `make -n` (see Open).
 
 Other targets:
 
@@ -241,11 +291,13 @@ Other targets:
 | `make handoff` | For each stepping, after `make signoff`: database, GDS, abstract LEF, Liberty at SS and FF (handed over only if it matches the block's port timing within 2.0 ps), netlist, SPEF, and one stand-alone SDC a mode and corner, timed against its source |
 | `make handoff-manifest RUN=NAME` | Writes `runs/handoff-manifest.txt`: each view's size, SHA-256 and passed checks |
 | `make handoff-sdc-refusal`, `make handoff-model-test` | The constraint and model checks on a copy with one budget or one arc moved, which each must refuse |
+| `make model-cause`, `make model-load-probe` | Analysis of the models' clock-to-output: A0's block and model at 0 and 4 fF on every output, split into driver and wire; and the path to one output (`PROBE_PORT`) with 0, 4 and 8 fF set on it |
+| `make stage-digests RUN=N` | Writes each stage output's SHA-256, with and without dates, to `runs/stage-digests-runN-{a0,b0}.txt`, for `scripts/compare_builds.py --against` |
 | `make skew-trace` | The gpu_clk skew figure's ends in two runs, with their clock paths cell by cell (`SKEW_BEFORE`, `SKEW_AFTER`) |
 | `make b0-final` | Stepping B0 from A0's final database, in `build/oilbird_rsv_b0/` |
 | `make b0-signoff` | B0's sign-off and the project's scripts on it |
 | `make b0-spare-list` | Writes `runs/b0-spare-cells.txt` from B0's database |
-| `make script-tests` | The spare count, the hold-buffer count's power table, the excerpt writer of the run records, the hand-off manifest, the build comparison, the B0 splice check and the B0 rule-spacing check, each on a bad input |
+| `make script-tests` | The spare count, the hold-buffer count's power table, the excerpt writer of the run records, the hand-off manifest, the build comparison and its digests, the model-cause table reader, the B0 splice check and the B0 rule-spacing check, each on a bad input |
 | `make scan-shift` | Shift simulation through all 17 chains (`SCAN_STAGE` picks the database) |
 | `make xprop` | Four-state reset check of the control outputs (Icarus) |
 | `make figures` | Utilization, SLVT and spare share, chains, clock skew and insertion (`STAGE`) |
