@@ -34,6 +34,11 @@ after ``make signoff`` had renewed ``runs/signoff.csv`` and after ``make
 handoff``. The analysis sessions of section 5 (one to three at a time,
 under 2 GB each) ran beside them.
 
+Between ``2743813`` and the commit of release 1.4, the flow's files gain
+the analysis targets of section 5, the stage digests of section 2 and
+two script-test cases; no recipe or script that ``make signoff``, ``make
+handoff`` or the release runs use was changed.
+
 2 Stages
 ========
 
