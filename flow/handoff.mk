@@ -211,8 +211,12 @@ handoff-model-test: $(MODEL_TEST_WORK)/$(DESIGN)_ss.lib $(MODEL_TEST_WORK)/model
 # An analysis: it judges nothing and hands nothing over.
 MODEL_CAUSE_WORK := $(RUN_DIR)/handoff_work
 
+# Script, session name, further variables: an analysis session on A0
+# under the model's constraints
+model_analysis_session = $(call handoff_script,$(1),$(2),$(RUN_DIR),FLOW_SDC=$(MODEL_CAUSE_WORK)/func_model.sdc $(3))
+
 # Session name, further variables
-model_cause_session = $(call handoff_script,model_cause.tcl,$(1),$(RUN_DIR),FLOW_SDC=$(RUN_DIR)/handoff_work/func_model.sdc $(2))
+model_cause_session = $(call model_analysis_session,model_cause.tcl,$(1),$(2))
 
 # Corner, suffix
 define model_cause
@@ -243,8 +247,7 @@ PROBE_PORT ?= xb_req_tile_y[7]
 .PHONY: model-load-probe
 
 model-load-probe: $(MODEL_CAUSE_WORK)/func_model.sdc flow/model_load_probe.tcl $(MODEL_CHECK_INPUTS)
-	$(call handoff_script,model_load_probe.tcl,load_probe,$(RUN_DIR),FLOW_SDC=$(MODEL_CAUSE_WORK)/func_model.sdc \
-		MODEL_CHECK_SIDE=block HANDOFF_CORNER=slow PROBE_PORT='$(PROBE_PORT)' \
+	$(call model_analysis_session,model_load_probe.tcl,load_probe,MODEL_CHECK_SIDE=block HANDOFF_CORNER=slow PROBE_PORT='$(PROBE_PORT)' \
 		MODEL_WRAPPER=$(MODEL_CAUSE_WORK)/load_probe_wrapper.v MODEL_CHECK_TABLE=$(MODEL_CAUSE_WORK)/load_probe_block.tsv)
 	@grep -E "^=== |^ +[0-9.]+ +[0-9.]+ +[0-9.]+ +[0-9.]+ . (output|xb_)" $(RUN_DIR)/logs/handoff_load_probe.log
 
