@@ -61,9 +61,18 @@ script-tests:
 	@! python3 scripts/compare_builds.py --against $(BUILD)/compare_builds_digests.txt tests/cases/compare_builds/after \
 		> /dev/null 2>&1 \
 		|| { echo "compare_builds.py passed digests of a layout and parasitics that differ beyond their dates"; exit 1; }
-	@! python3 scripts/model_cause.py tests/cases/model_cause/block_missing_arrival.tsv \
-		tests/cases/model_cause/model.tsv > /dev/null 2>&1 \
-		|| { echo "model_cause.py read a load-response table with an arrival missing"; exit 1; }
+	@! python3 scripts/model_tables.py write tests/cases/model_tables/written.lib \
+		tests/cases/model_tables/timing_missing_load.tsv --late $(BUILD)/model_tables_late.lib \
+		--early $(BUILD)/model_tables_early.lib > /dev/null 2>&1 \
+		|| { echo "model_tables.py wrote a model from timing that lacks one of its table loads"; exit 1; }
+	@python3 scripts/model_tables.py write tests/cases/model_tables/written.lib \
+		tests/cases/model_tables/timing.tsv --late $(BUILD)/model_tables_late.lib \
+		--early $(BUILD)/model_tables_early.lib > /dev/null \
+		|| { echo "model_tables.py refused timing that covers every table load"; exit 1; }
+	@python3 scripts/model_check.py tests/cases/model_check/block.tsv tests/cases/model_check/model_good.tsv \
+		> /dev/null || { echo "model_check.py refused a model within tolerance"; exit 1; }
+	@! python3 scripts/model_check.py tests/cases/model_check/block.tsv tests/cases/model_check/model_early_off.tsv \
+		> /dev/null 2>&1 || { echo "model_check.py passed an early clock-to-output 3 ps off the block's"; exit 1; }
 	python3 tests/b0_splice_unwired.py
 	python3 tests/b0_rule_spacing.py
 
@@ -72,7 +81,9 @@ script-tests:
 # ----------------------------------------------------------------------
 
 # Every step runs even after a failure, so that each has a verdict; the
-# target fails if any did.
+# target fails if any did. Each step writes its failure into a file, so
+# that only the lines that call a sub-make name $(MAKE), which make -n
+# runs, and make -n signoff prints the steps without running them.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
@@ -84,19 +95,32 @@ SIGNOFF_ARGS ?=
 # from A0's GDS, so that the release runs no longer fitted a working day.
 SIGNOFF_THREADS ?= 7
 B0_SIGNOFF_LOG  := $(BUILD)/logs/b0_signoff.log
+SIGNOFF_FAILED  := $(BUILD)/logs/signoff_failed.txt
+
+# Under make -n the sub-makes only list their commands, and nothing is
+# written
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+signoff_failed = $(if $(DRY_RUN),true,{ mkdir -p $(dir $(SIGNOFF_FAILED)); echo $(1) >> $(SIGNOFF_FAILED); })
+
+.PHONY: signoff-a0-steps signoff-b0-steps-logged
 
 signoff: $(RUN_DIR)/9_final.gds
-	@failed=""; \
-	$(CHECK_BUMPS) || failed="$$failed bump-sources"; \
-	$(MAKE) --no-print-directory b0-final || failed="$$failed b0-final"; \
-	mkdir -p $(dir $(B0_SIGNOFF_LOG)); \
-	echo "b0-signoff runs beside A0's sign-off; its output goes to $(B0_SIGNOFF_LOG)"; \
-	$(MAKE) --no-print-directory b0-signoff-steps > $(B0_SIGNOFF_LOG) 2>&1 & b0=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/oilbird_rsv || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=9_final || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
-	$(MAKE) --no-print-directory figures STAGE=9_final || failed="$$failed figures"; \
-	wait $$b0 || failed="$$failed b0"; \
-	echo "----- b0-signoff ($(B0_SIGNOFF_LOG))"; cat $(B0_SIGNOFF_LOG); \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: all steps passed"
+	@rm -f $(SIGNOFF_FAILED)
+	@$(CHECK_BUMPS) || $(call signoff_failed,bump-sources)
+	@$(MAKE) --no-print-directory b0-final || $(call signoff_failed,b0-final)
+	@echo "b0-signoff runs beside A0's sign-off; its output goes to $(B0_SIGNOFF_LOG)"
+	@$(MAKE) --no-print-directory -j 2 signoff-a0-steps signoff-b0-steps-logged
+	@echo "----- b0-signoff ($(B0_SIGNOFF_LOG))"; cat $(B0_SIGNOFF_LOG)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: all steps passed"
+
+signoff-a0-steps:
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/oilbird_rsv \
+		|| $(call signoff_failed,signoff)
+	@$(MAKE) --no-print-directory scan-shift SCAN_STAGE=9_final || $(call signoff_failed,scan-shift)
+	@$(MAKE) --no-print-directory xprop || $(call signoff_failed,xprop)
+	@$(MAKE) --no-print-directory figures STAGE=9_final || $(call signoff_failed,figures)
+
+signoff-b0-steps-logged:
+	@$(if $(DRY_RUN),$(MAKE) --no-print-directory b0-signoff-steps,mkdir -p $(dir $(B0_SIGNOFF_LOG)); \
+	$(MAKE) --no-print-directory b0-signoff-steps > $(B0_SIGNOFF_LOG) 2>&1 || $(call signoff_failed,b0))

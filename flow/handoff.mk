@@ -11,7 +11,8 @@ handoff_corner   = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 handoff_sdc      = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                    $(1)/handoff/$(DESIGN)_$(mode)_$(call handoff_corner,$(corner)).sdc))
 
-handoff_files = $(addprefix $(1)/handoff/$(DESIGN),.odb .gds .lef _ss.lib _ff.lib .v .spef) \
+handoff_files = $(addprefix $(1)/handoff/$(DESIGN),.odb .gds .lef .v .spef \
+                    _ss_late.lib _ss_early.lib _ff_late.lib _ff_early.lib) \
                 $(call handoff_sdc,$(1))
 
 .PHONY: handoff handoff-a0 handoff-b0
@@ -37,19 +38,26 @@ handoff_session = $(call handoff_script,handoff.tcl,$(1),$(2),$(3))
 # ----------------------------------------------------------------------
 
 MODEL_CHECK_INPUTS := flow/model_check.tcl flow/handoff_common.tcl scripts/model_check.py
+MODEL_TABLE_INPUTS := flow/model_tables.tcl flow/handoff_common.tcl scripts/model_tables.py
+
+# Output loads of the check in fF: none, and twice the constraints' 4 fF.
+# Neither is one of the models' table loads.
+MODEL_CHECK_LOADS := 0 8
 
 # Session name, run folder, further variables
-model_check_session = $(call handoff_script,model_check.tcl,$(1),$(2),FLOW_SDC=$(2)/handoff_work/func_model.sdc $(3))
+model_check_session = $(call handoff_script,model_check.tcl,$(1),$(2),FLOW_SDC=$(2)/handoff_work/func_model.sdc \
+                      MODEL_CHECK_LOADS='$(MODEL_CHECK_LOADS)' $(3))
 
-# Run folder, corner, suffix, model file, name of the run. The model is
-# timed through the wrapper that the block's session wrote, and its port
-# table is compared with the block's.
+# Run folder, corner, suffix, late and early model, name of the run. The
+# models are timed through the wrapper that the block's session wrote,
+# and their port table is compared with the block's.
 define model_check
-	$(call model_check_session,model_$(5),$(1),MODEL_CHECK_SIDE=model HANDOFF_CORNER=$(2) MODEL_FILE=$(4) \
-		MODEL_WRAPPER=$(1)/handoff_work/model_$(3)_wrapper.v MODEL_CHECK_TABLE=$(1)/handoff_work/model_$(5)_model.tsv)
-	@python3 scripts/model_check.py --label "$(notdir $(4))" $(6) \
-		$(1)/handoff_work/model_$(3)_block.tsv $(1)/handoff_work/model_$(5)_model.tsv \
-		> $(1)/handoff_work/model_$(5)_check.txt; status=$$?; cat $(1)/handoff_work/model_$(5)_check.txt; exit $$status
+	$(call model_check_session,model_$(6),$(1),MODEL_CHECK_SIDE=model HANDOFF_CORNER=$(2) \
+		MODEL_FILE_LATE=$(4) MODEL_FILE_EARLY=$(5) \
+		MODEL_WRAPPER=$(1)/handoff_work/model_$(3)_wrapper.v MODEL_CHECK_TABLE=$(1)/handoff_work/model_$(6)_model.tsv)
+	@python3 scripts/model_check.py --label "$(notdir $(4)) and $(notdir $(5))" $(7) \
+		$(1)/handoff_work/model_$(3)_block.tsv $(1)/handoff_work/model_$(6)_model.tsv \
+		> $(1)/handoff_work/model_$(6)_check.txt; status=$$?; cat $(1)/handoff_work/model_$(6)_check.txt; exit $$status
 endef
 
 define copy_checked
@@ -106,39 +114,6 @@ $(2)/handoff_work/func_model.sdc: constraints/func.sdc
 	@! grep -q -e set_driving_cell -e set_load -e set_timing_derate $$@ \
 		|| { echo "$$@ still sets a driving cell, a load or a derate"; rm $$@; exit 1; }
 
-# Timing models. Each is written and read back in the work folder and
-# handed over only when its port timing matches the block's own, timed
-# flat in a separate session, which also writes the model's wrapper.
-$(2)/handoff_work/$(DESIGN)_ss.lib: $(2)/handoff/$(DESIGN).odb $(2)/handoff/$(DESIGN).spef \
-                                    $(2)/handoff_work/func_model.sdc $(2)/handoff/$(DESIGN).lef $(HANDOFF_INPUTS)
-	$$(call handoff_session,timing_slow,$(2),HANDOFF_VIEW=timing HANDOFF_CORNER=slow MODEL_FILE=$$@ \
-		FLOW_SDC=$(2)/handoff_work/func_model.sdc)
-	$$(call handoff_session,check_timing_slow,$(2),HANDOFF_VIEW=check_timing HANDOFF_CORNER=slow MODEL_FILE=$$@)
-
-$(2)/handoff_work/$(DESIGN)_ff.lib: $(2)/handoff/$(DESIGN).odb $(2)/handoff/$(DESIGN).spef \
-                                    $(2)/handoff_work/func_model.sdc $(2)/handoff/$(DESIGN).lef $(HANDOFF_INPUTS)
-	$$(call handoff_session,timing_fast,$(2),HANDOFF_VIEW=timing HANDOFF_CORNER=fast MODEL_FILE=$$@ \
-		FLOW_SDC=$(2)/handoff_work/func_model.sdc)
-	$$(call handoff_session,check_timing_fast,$(2),HANDOFF_VIEW=check_timing HANDOFF_CORNER=fast MODEL_FILE=$$@)
-
-$(2)/handoff_work/model_ss_block.tsv: $(2)/handoff/$(DESIGN).odb $(2)/handoff/$(DESIGN).spef \
-                                      $(2)/handoff_work/func_model.sdc $(MODEL_CHECK_INPUTS)
-	$$(call model_check_session,model_block_slow,$(2),MODEL_CHECK_SIDE=block HANDOFF_CORNER=slow \
-		MODEL_WRAPPER=$(2)/handoff_work/model_ss_wrapper.v MODEL_CHECK_TABLE=$$@)
-
-$(2)/handoff_work/model_ff_block.tsv: $(2)/handoff/$(DESIGN).odb $(2)/handoff/$(DESIGN).spef \
-                                      $(2)/handoff_work/func_model.sdc $(MODEL_CHECK_INPUTS)
-	$$(call model_check_session,model_block_fast,$(2),MODEL_CHECK_SIDE=block HANDOFF_CORNER=fast \
-		MODEL_WRAPPER=$(2)/handoff_work/model_ff_wrapper.v MODEL_CHECK_TABLE=$$@)
-
-$(2)/handoff/$(DESIGN)_ss.lib: $(2)/handoff_work/$(DESIGN)_ss.lib $(2)/handoff_work/model_ss_block.tsv $(MODEL_CHECK_INPUTS)
-	$$(call model_check,$(2),slow,ss,$$<,ss)
-	$$(call copy_checked,$$<)
-
-$(2)/handoff/$(DESIGN)_ff.lib: $(2)/handoff_work/$(DESIGN)_ff.lib $(2)/handoff_work/model_ff_block.tsv $(MODEL_CHECK_INPUTS)
-	$$(call model_check,$(2),fast,ff,$$<,ff)
-	$$(call copy_checked,$$<)
-
 # Parasitics and constraints
 $(2)/handoff/$(DESIGN).spef: $(2)/9_final.gds
 	$$(call copy_checked,$(2)/9_final.spef)
@@ -152,6 +127,57 @@ $(2)/handoff/$(DESIGN).v: $(2)/handoff/$(DESIGN).odb $(2)/handoff/$(DESIGN).lef 
 endef
 
 # ----------------------------------------------------------------------
+# Timing models of one stepping and corner
+# ----------------------------------------------------------------------
+
+# Run folder, corner, suffix. write_timing_model's library is written and
+# read back in the work folder. The block is then timed at each of its
+# table loads, and scripts/model_tables.py writes the late and the early
+# library from that timing. Both are handed over only when their port
+# timing matches the block's own, timed flat in a separate session, which
+# also writes the models' wrapper.
+define handoff_model
+
+$(1)/handoff_work/$(DESIGN)_$(3).lib: $(1)/handoff/$(DESIGN).odb $(1)/handoff/$(DESIGN).spef \
+                                    $(1)/handoff_work/func_model.sdc $(1)/handoff/$(DESIGN).lef $(HANDOFF_INPUTS)
+	$$(call handoff_session,timing_$(2),$(1),HANDOFF_VIEW=timing HANDOFF_CORNER=$(2) MODEL_FILE=$$@ \
+		FLOW_SDC=$(1)/handoff_work/func_model.sdc)
+	$$(call handoff_session,check_timing_$(2),$(1),HANDOFF_VIEW=check_timing HANDOFF_CORNER=$(2) MODEL_FILE=$$@)
+
+$(1)/handoff_work/model_$(3)_arcs.tsv: $(1)/handoff_work/$(DESIGN)_$(3).lib scripts/model_tables.py
+	python3 scripts/model_tables.py arcs $$< > $$@.new
+	@mv $$@.new $$@
+
+$(1)/handoff_work/model_$(3)_timing.tsv: $(1)/handoff/$(DESIGN).odb $(1)/handoff/$(DESIGN).spef \
+                                       $(1)/handoff_work/func_model.sdc $(1)/handoff_work/model_$(3)_arcs.tsv \
+                                       $(MODEL_TABLE_INPUTS)
+	$$(call handoff_script,model_tables.tcl,model_tables_$(2),$(1),FLOW_SDC=$(1)/handoff_work/func_model.sdc \
+		HANDOFF_CORNER=$(2) MODEL_ARCS=$(1)/handoff_work/model_$(3)_arcs.tsv MODEL_TIMING_TABLE=$$@)
+
+$(1)/handoff_work/$(DESIGN)_$(3)_late.lib $(1)/handoff_work/$(DESIGN)_$(3)_early.lib &: \
+        $(1)/handoff_work/$(DESIGN)_$(3).lib $(1)/handoff_work/model_$(3)_timing.tsv $(HANDOFF_INPUTS) scripts/model_tables.py
+	python3 scripts/model_tables.py write $(1)/handoff_work/$(DESIGN)_$(3).lib $(1)/handoff_work/model_$(3)_timing.tsv \
+		--late $(1)/handoff_work/$(DESIGN)_$(3)_late.lib --early $(1)/handoff_work/$(DESIGN)_$(3)_early.lib
+	$$(call handoff_session,check_timing_$(2)_late,$(1),HANDOFF_VIEW=check_timing HANDOFF_CORNER=$(2) \
+		MODEL_SIDE=late MODEL_FILE=$(1)/handoff_work/$(DESIGN)_$(3)_late.lib)
+	$$(call handoff_session,check_timing_$(2)_early,$(1),HANDOFF_VIEW=check_timing HANDOFF_CORNER=$(2) \
+		MODEL_SIDE=early MODEL_FILE=$(1)/handoff_work/$(DESIGN)_$(3)_early.lib)
+
+$(1)/handoff_work/model_$(3)_block.tsv: $(1)/handoff/$(DESIGN).odb $(1)/handoff/$(DESIGN).spef \
+                                      $(1)/handoff_work/func_model.sdc $(MODEL_CHECK_INPUTS)
+	$$(call model_check_session,model_block_$(2),$(1),MODEL_CHECK_SIDE=block HANDOFF_CORNER=$(2) \
+		MODEL_WRAPPER=$(1)/handoff_work/model_$(3)_wrapper.v MODEL_CHECK_TABLE=$$@)
+
+$(1)/handoff/$(DESIGN)_$(3)_late.lib $(1)/handoff/$(DESIGN)_$(3)_early.lib &: \
+        $(1)/handoff_work/$(DESIGN)_$(3)_late.lib $(1)/handoff_work/$(DESIGN)_$(3)_early.lib \
+        $(1)/handoff_work/model_$(3)_block.tsv $(MODEL_CHECK_INPUTS)
+	$$(call model_check,$(1),$(2),$(3),$(1)/handoff_work/$(DESIGN)_$(3)_late.lib,$(1)/handoff_work/$(DESIGN)_$(3)_early.lib,$(3))
+	@mkdir -p $(1)/handoff
+	cp $(1)/handoff_work/$(DESIGN)_$(3)_late.lib $(1)/handoff_work/$(DESIGN)_$(3)_early.lib $(1)/handoff/
+
+endef
+
+# ----------------------------------------------------------------------
 # Steppings
 # ----------------------------------------------------------------------
 
@@ -161,95 +187,123 @@ endef
 # instead rebuild A0's stages there.
 $(eval $(call handoff_views,a0,$(RUN_DIR),RUN_DIR))
 $(eval $(call handoff_views,b0,$(BUILD)/$(DESIGN)_b0,B0_RUN_DIR))
+$(foreach folder,$(RUN_DIR) $(BUILD)/$(DESIGN)_b0,\
+    $(eval $(call handoff_model,$(folder),slow,ss))\
+    $(eval $(call handoff_model,$(folder),fast,ff)))
 
 # ----------------------------------------------------------------------
-# Timing model check on an edited model
+# Timing model check on edited models
 # ----------------------------------------------------------------------
 
-# The check must pass cmd_valid's rising setup in A0's SS model and
-# refuse it after the edit below, which moves it by 5 ps.
-MODEL_TEST_WORK := $(RUN_DIR)/handoff_work
-MODEL_EDITED    := $(MODEL_TEST_WORK)/$(DESIGN)_ss_edited.lib
-MODEL_EDIT      := /pin\("cmd_valid"\)/ { pin = 1 } \
-                   pin && /setup_rising/ { setup = 1 } \
-                   setup && /values\(/ { match($$0, /-?[0-9.]+/); \
-                       $$0 = substr($$0, 1, RSTART - 1) (substr($$0, RSTART, RLENGTH) + 5) substr($$0, RSTART + RLENGTH); \
-                       pin = setup = 0 } \
-                   { print }
+# A0's SS models must pass the check as handed over, and fail it after
+# each edit below, which moves one table by 5 ps: an input's setup, an
+# output's late clock-to-output and an output's early one.
+MODEL_TEST_WORK := $(RUN_DIR)/handoff_work/model_test
+MODEL_TEST_LATE  := $(RUN_DIR)/handoff/$(DESIGN)_ss_late.lib
+MODEL_TEST_EARLY := $(RUN_DIR)/handoff/$(DESIGN)_ss_early.lib
+
+# Edits: name, library (late or early), pin, table group, port and kind
+# the check must refuse
+MODEL_TEST_EDITS := setup:late:cmd_valid:setup_rising:cmd_valid:setup \
+                    output_late:late:axi_awvalid:cell_rise:axi_awvalid:late \
+                    output_early:early:xb_req_valid:cell_fall:xb_req_valid:early
+
+# Adds 5 to every value of the first table of the group in the pin
+MODEL_EDIT := index($$0, "pin(\"" pin "\")") { inside = 1 } \
+              inside && index($$0, group) { found = 1 } \
+              found && /values\(/ { \
+                  match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), value, ","); \
+                  text = ""; for (i = 1; i <= count; i++) text = text (i > 1 ? "," : "") sprintf("%.5f", value[i] + 5); \
+                  $$0 = substr($$0, 1, RSTART) text substr($$0, RSTART + RLENGTH - 1); inside = found = 0 } \
+              { print }
+
+# Name, late and early model
+define model_test_session
+	$(call model_check_session,model_test_$(1),$(RUN_DIR),MODEL_CHECK_SIDE=model HANDOFF_CORNER=slow \
+		MODEL_FILE_LATE=$(2) MODEL_FILE_EARLY=$(3) MODEL_WRAPPER=$(RUN_DIR)/handoff_work/model_ss_wrapper.v \
+		MODEL_CHECK_TABLE=$(MODEL_TEST_WORK)/$(1)_model.tsv)
+endef
 
 .PHONY: handoff-model-test
 
-handoff-model-test: $(MODEL_TEST_WORK)/$(DESIGN)_ss.lib $(MODEL_TEST_WORK)/model_ss_block.tsv $(MODEL_CHECK_INPUTS)
-	awk '$(MODEL_EDIT)' $< > $(MODEL_EDITED)
-	@diff $< $(MODEL_EDITED) | grep -c '^>' | grep -qx 1 || { echo "the edit did not change exactly one line"; exit 1; }
-	$(call model_check_session,model_ss_unedited,$(RUN_DIR),MODEL_CHECK_SIDE=model HANDOFF_CORNER=slow \
-		MODEL_FILE=$< MODEL_WRAPPER=$(MODEL_TEST_WORK)/model_ss_wrapper.v \
-		MODEL_CHECK_TABLE=$(MODEL_TEST_WORK)/model_ss_unedited_model.tsv)
-	$(call model_check_session,model_ss_edited,$(RUN_DIR),MODEL_CHECK_SIDE=model HANDOFF_CORNER=slow \
-		MODEL_FILE=$(MODEL_EDITED) MODEL_WRAPPER=$(MODEL_TEST_WORK)/model_ss_wrapper.v \
-		MODEL_CHECK_TABLE=$(MODEL_TEST_WORK)/model_ss_edited_model.tsv)
-	@for model in ss_unedited ss_edited; do \
-		python3 scripts/model_check.py --label $$model --show cmd_valid $(MODEL_TEST_WORK)/model_ss_block.tsv \
-			$(MODEL_TEST_WORK)/model_$${model}_model.tsv > $(MODEL_TEST_WORK)/model_$${model}_test.txt; \
-		echo "  $$model: exit $$?, $$(grep -m 1 -E '^  cmd_valid +setup +rise ' $(MODEL_TEST_WORK)/model_$${model}_test.txt)"; \
+handoff-model-test: $(MODEL_TEST_LATE) $(MODEL_TEST_EARLY) $(RUN_DIR)/handoff_work/model_ss_block.tsv $(MODEL_CHECK_INPUTS)
+	@mkdir -p $(MODEL_TEST_WORK)
+	$(call model_test_session,unedited,$(MODEL_TEST_LATE),$(MODEL_TEST_EARLY))
+	python3 scripts/model_check.py --label unedited $(RUN_DIR)/handoff_work/model_ss_block.tsv \
+		$(MODEL_TEST_WORK)/unedited_model.tsv > $(MODEL_TEST_WORK)/unedited_check.txt \
+		|| { tail -n 20 $(MODEL_TEST_WORK)/unedited_check.txt; echo "the unedited models fail the check"; exit 1; }
+	@set -e; for edit in $(MODEL_TEST_EDITS); do \
+		IFS=: read name side pin group port kind <<< "$$edit"; \
+		source=$(RUN_DIR)/handoff/$(DESIGN)_ss_$$side.lib; edited=$(MODEL_TEST_WORK)/$${name}_$$side.lib; \
+		awk -v pin="$$pin" -v group="$$group" '$(MODEL_EDIT)' $$source > $$edited; \
+		test "$$(diff $$source $$edited | grep -c '^>')" = 1 || { echo "$$name: the edit did not change exactly one line"; exit 1; }; \
+		echo "$$name: $$(diff $$source $$edited | grep '^>' | tr -s ' ')"; \
 	done
-	@grep -Eq '^  cmd_valid +setup +rise .* ok$$' $(MODEL_TEST_WORK)/model_ss_unedited_test.txt \
-		|| { echo "the unedited model already fails cmd_valid's rising setup"; exit 1; }
-	@grep -Eq '^  cmd_valid +setup +rise .* FAIL$$' $(MODEL_TEST_WORK)/model_ss_edited_test.txt \
-		|| { echo "the model check passed the edited cmd_valid setup"; exit 1; }
-	@! grep -q ': PASS$$' $(MODEL_TEST_WORK)/model_ss_edited_test.txt \
-		|| { echo "the model check passed the edited model"; exit 1; }
-	@echo "handoff-model-test: the edited model was refused"
+	$(call model_test_session,setup,$(MODEL_TEST_WORK)/setup_late.lib,$(MODEL_TEST_EARLY))
+	$(call model_test_session,output_late,$(MODEL_TEST_WORK)/output_late_late.lib,$(MODEL_TEST_EARLY))
+	$(call model_test_session,output_early,$(MODEL_TEST_LATE),$(MODEL_TEST_WORK)/output_early_early.lib)
+	@for edit in $(MODEL_TEST_EDITS); do \
+		IFS=: read name side pin group port kind <<< "$$edit"; \
+		python3 scripts/model_check.py --label $$name --show $$port $(RUN_DIR)/handoff_work/model_ss_block.tsv \
+			$(MODEL_TEST_WORK)/$${name}_model.tsv > $(MODEL_TEST_WORK)/$${name}_check.txt; \
+		status=$$?; \
+		echo "  $$name: exit $$status"; grep -E "^  $$port +$$kind " $(MODEL_TEST_WORK)/$${name}_check.txt | grep -F FAIL | head -n 2; \
+		test $$status = 1 || { echo "the model check passed the $$name edit"; exit 1; }; \
+		grep -Eq "^  $$port +$$kind .* FAIL$$" $(MODEL_TEST_WORK)/$${name}_check.txt \
+			|| { echo "the model check did not refuse $$port $$kind after the $$name edit"; exit 1; }; \
+	done
+	@echo "handoff-model-test: the unedited models passed and each edited one was refused"
 
 # ----------------------------------------------------------------------
-# Cause of the models' clock-to-output differences
+# The check on write_timing_model's own libraries
 # ----------------------------------------------------------------------
 
-# Times A0's block and its model at one corner with 0 and with 4 fF on
-# every output, and splits each output's difference into the driver's
-# delay and the wire between driver and port (scripts/model_cause.py).
-# An analysis: it judges nothing and hands nothing over.
-MODEL_CAUSE_WORK := $(RUN_DIR)/handoff_work
+# Each written library is read as both the late and the early model, as
+# release 1.4 handed it over. An analysis: the check's verdict is
+# printed, and the target fails only when a check could not be made.
+# Run folder, corner, suffix, name
+define model_written_check
 
-# Script, session name, further variables: an analysis session on A0
-# under the model's constraints
-model_analysis_session = $(call handoff_script,$(1),$(2),$(RUN_DIR),FLOW_SDC=$(MODEL_CAUSE_WORK)/func_model.sdc $(3))
+.PHONY: model-written-check-$(4)
 
-# Session name, further variables
-model_cause_session = $(call model_analysis_session,model_cause.tcl,$(1),$(2))
+model-written-check: model-written-check-$(4)
 
-# Corner, suffix
-define model_cause
-	$(call model_cause_session,cause_block_$(1),MODEL_CHECK_SIDE=block HANDOFF_CORNER=$(1) \
-		MODEL_WRAPPER=$(MODEL_CAUSE_WORK)/model_cause_$(2)_wrapper.v \
-		MODEL_CHECK_TABLE=$(MODEL_CAUSE_WORK)/model_cause_$(2)_block.tsv \
-		MODEL_CAUSE_TABLE=$(MODEL_CAUSE_WORK)/model_cause_$(2)_block_load.tsv)
-	$(call model_cause_session,cause_model_$(1),MODEL_CHECK_SIDE=model HANDOFF_CORNER=$(1) \
-		MODEL_FILE=$(MODEL_CAUSE_WORK)/$(DESIGN)_$(2).lib MODEL_WRAPPER=$(MODEL_CAUSE_WORK)/model_cause_$(2)_wrapper.v \
-		MODEL_CHECK_TABLE=$(MODEL_CAUSE_WORK)/model_cause_$(2)_model.tsv \
-		MODEL_CAUSE_TABLE=$(MODEL_CAUSE_WORK)/model_cause_$(2)_model_load.tsv)
-	python3 scripts/model_cause.py $(MODEL_CAUSE_WORK)/model_cause_$(2)_block_load.tsv \
-		$(MODEL_CAUSE_WORK)/model_cause_$(2)_model_load.tsv > $(MODEL_CAUSE_WORK)/model_cause_$(2).txt
-	@cat $(MODEL_CAUSE_WORK)/model_cause_$(2).txt
+model-written-check-$(4): $(1)/handoff_work/$(DESIGN)_$(3).lib $(1)/handoff_work/model_$(3)_block.tsv $(MODEL_CHECK_INPUTS)
+	$$(call model_check_session,model_written_$(3),$(1),MODEL_CHECK_SIDE=model HANDOFF_CORNER=$(2) \
+		MODEL_FILE_LATE=$$< MODEL_FILE_EARLY=$$< \
+		MODEL_WRAPPER=$(1)/handoff_work/model_$(3)_wrapper.v MODEL_CHECK_TABLE=$(1)/handoff_work/model_written_$(3)_model.tsv)
+	-python3 scripts/model_check.py --label "$(4) $(DESIGN)_$(3).lib as written" $(1)/handoff_work/model_$(3)_block.tsv \
+		$(1)/handoff_work/model_written_$(3)_model.tsv > $(1)/handoff_work/model_written_$(3)_check.txt
+	@sed -n '/^  kind /,$$$$p' $(1)/handoff_work/model_written_$(3)_check.txt
+	@grep -Eq '^model check .*: (PASS|FAIL)$$$$' $(1)/handoff_work/model_written_$(3)_check.txt \
+		|| { echo "no verdict in $(1)/handoff_work/model_written_$(3)_check.txt"; exit 1; }
+
 endef
 
-.PHONY: model-cause
+.PHONY: model-written-check
 
-model-cause: $(MODEL_CAUSE_WORK)/$(DESIGN)_ss.lib $(MODEL_CAUSE_WORK)/$(DESIGN)_ff.lib $(MODEL_CAUSE_WORK)/func_model.sdc \
-             flow/model_cause.tcl scripts/model_cause.py $(MODEL_CHECK_INPUTS)
-	$(call model_cause,slow,ss)
-	$(call model_cause,fast,ff)
+$(eval $(call model_written_check,$(RUN_DIR),slow,ss,a0-ss))
+$(eval $(call model_written_check,$(RUN_DIR),fast,ff,a0-ff))
+$(eval $(call model_written_check,$(BUILD)/$(DESIGN)_b0,slow,ss,b0-ss))
+$(eval $(call model_written_check,$(BUILD)/$(DESIGN)_b0,fast,ff,b0-ff))
+
+# ----------------------------------------------------------------------
+# Output load in the block's timing
+# ----------------------------------------------------------------------
 
 # Reports the path to one output of A0's block at SS with 0, 4, 0 and
-# 8 fF on the port (flow/model_load_probe.tcl)
+# 8 fF on the port, each before and after the parasitics are read again
+# (flow/model_load_probe.tcl). An analysis: it judges nothing.
 PROBE_PORT ?= xb_req_tile_y[7]
 
 .PHONY: model-load-probe
 
-model-load-probe: $(MODEL_CAUSE_WORK)/func_model.sdc flow/model_load_probe.tcl $(MODEL_CHECK_INPUTS)
-	$(call model_analysis_session,model_load_probe.tcl,load_probe,MODEL_CHECK_SIDE=block HANDOFF_CORNER=slow PROBE_PORT='$(PROBE_PORT)' \
-		MODEL_WRAPPER=$(MODEL_CAUSE_WORK)/load_probe_wrapper.v MODEL_CHECK_TABLE=$(MODEL_CAUSE_WORK)/load_probe_block.tsv)
-	@grep -E "^=== |^ +[0-9.]+ +[0-9.]+ +[0-9.]+ +[0-9.]+ . (output|xb_)" $(RUN_DIR)/logs/handoff_load_probe.log
+model-load-probe: $(RUN_DIR)/handoff_work/func_model.sdc flow/model_load_probe.tcl $(MODEL_CHECK_INPUTS)
+	$(call model_check_session,load_probe,$(RUN_DIR),MODEL_CHECK_SIDE=block HANDOFF_CORNER=slow \
+		MODEL_CHECK_LOADS=0 PROBE_PORT='$(PROBE_PORT)' MODEL_WRAPPER=$(RUN_DIR)/handoff_work/load_probe_wrapper.v \
+		MODEL_CHECK_TABLE=$(RUN_DIR)/handoff_work/load_probe_block.tsv)
+	@grep -E "^=== |^ +[0-9.]+ +[0-9.]+ +[0-9.]+ +[0-9.]+ . [^ ]+/[A-Z]+ |^ +[0-9.]+ +[0-9.]+ +[0-9.]+ . [^ ]+ \(out\)" \
+		$(RUN_DIR)/logs/handoff_load_probe.log
 
 # ----------------------------------------------------------------------
 # Manifest
@@ -277,7 +331,7 @@ handoff-manifest:
 # sign-off's session of its mode and corner picked, and sources nothing.
 # Sign-off's parasitics and constraints come from make signoff.
 HANDOFF_SDC_INPUTS  := flow/handoff_sdc.tcl flow/handoff_common.tcl flow/load.tcl flow/settings.tcl flow/route_settings.tcl
-HANDOFF_SDC_CHECKED := SS FF
+HANDOFF_SDC_CHECKED := SS TT FF
 
 $(BUILD)/signoff/%.spef $(BUILD)/signoff/%/effective.sdc:
 	@echo "$@ is missing: the hand-off constraints need sign-off's output, run make signoff first"; exit 1

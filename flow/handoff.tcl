@@ -32,6 +32,9 @@ if {$view in {timing check_timing}} {
     }
     lassign [dict get $corners $corner] corner_libraries corner_suffix corner_volts
     set model_library ${design_name}_$corner_suffix
+    if {[info exists ::env(MODEL_SIDE)]} {
+        append model_library _$::env(MODEL_SIDE)
+    }
     set model_file    $::env(MODEL_FILE)
 }
 

@@ -80,14 +80,19 @@ if {$side eq "block"} {
 # Model in the wrapper
 # ----------------------------------------------------------------------
 
+# The late library serves setup and the late clock-to-output, the early
+# one hold and the early clock-to-output, as a top reads them
 if {$side eq "model"} {
-    set model_file $::env(MODEL_FILE)
-    require_file $model_file
+    set late_file  $::env(MODEL_FILE_LATE)
+    set early_file $::env(MODEL_FILE_EARLY)
+    require_file $late_file
+    require_file $early_file
     require_file $wrapper
     require_file $base.lef
     read_lef $tech_lef
     read_lef $base.lef
-    read_liberty $model_file
+    read_liberty -max $late_file
+    read_liberty -min $early_file
     read_verilog $wrapper
     link_design ${design_name}_wrapper
 }
@@ -114,9 +119,6 @@ set_input_delay  0 -clock gpu_clk $inputs
 set_output_delay 0 -clock gpu_clk $outputs
 set_clock_uncertainty 0 [all_clocks]
 
-# The functional constraints' port load, which the model leaves to the top
-set_load 4 $outputs
-
 # ----------------------------------------------------------------------
 # Port requirements and delays
 # ----------------------------------------------------------------------
@@ -138,31 +140,46 @@ proc port_value {port property kind period} {
     }
 }
 
+# Output loads in fF
+set loads $::env(MODEL_CHECK_LOADS)
+if {![llength $loads]} {
+    utl::error FLW 225 "MODEL_CHECK_LOADS is empty"
+}
+
 set stream [open $table w]
 puts $stream "# Written by flow/model_check.tcl, $side side, $corner corner"
-puts $stream [join {port direction kind edge value} \t]
-set count 0
-foreach port $ports {
-    set name [get_full_name $port]
-    set direction [get_property $port direction]
-    set kinds [expr {$direction eq "input" ? {setup max hold min} : {late max early min}}]
+puts $stream [join {port direction kind edge load value} \t]
+foreach load $loads {
+    set_load $load $outputs
 
-    # A block port that reaches no cell reads as 0 ps of slack
-    set connected 1
+    # The block's driver keeps the reduced net of the first delay
+    # calculation, port load included, and set_load does not renew it.
+    # Reading the parasitics again does.
     if {$side eq "block"} {
-        set net [[[ord::get_db_block] findBTerm $name] getNet]
-        set connected [expr {$net ne "NULL" && [$net getITermCount] > 0}]
+        read_spef $base.spef
     }
-    foreach {kind bound} $kinds {
-        foreach edge {rise fall} {
-            set value none
-            if {$connected} {
-                set value [port_value $port slack_${bound}_$edge $kind $period]
+
+    foreach port $ports {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        set kinds [expr {$direction eq "input" ? {setup max hold min} : {late max early min}}]
+
+        # A block port that reaches no cell reads as 0 ps of slack
+        set connected 1
+        if {$side eq "block"} {
+            set net [[[ord::get_db_block] findBTerm $name] getNet]
+            set connected [expr {$net ne "NULL" && [$net getITermCount] > 0}]
+        }
+        foreach {kind bound} $kinds {
+            foreach edge {rise fall} {
+                set value none
+                if {$connected} {
+                    set value [port_value $port slack_${bound}_$edge $kind $period]
+                }
+                puts $stream [join [list $name $direction $kind $edge $load $value] \t]
             }
-            puts $stream [join [list $name $direction $kind $edge $value] \t]
         }
     }
-    incr count
 }
 close $stream
-utl::info FLW 224 "$count ports of the $side written to $table"
+utl::info FLW 224 "[llength $ports] ports of the $side at [llength $loads] load(s) written to $table"

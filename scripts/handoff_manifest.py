@@ -36,17 +36,18 @@ VIEW_CHECKS = {
     ".spef": [("annotation of the netlist", "logs/handoff_check_netlist.log", SESSION_PASS.format(what="netlist"))],
 }
 for corner, role in (("ss", "slow"), ("ff", "fast")):
-    VIEW_CHECKS[f"_{corner}.lib"] = [
-        ("model read back", f"logs/handoff_check_timing_{role}.log", SESSION_PASS.format(what="model")),
-        ("model against block", f"handoff_work/model_{corner}_check.txt", r"^model check \S+: PASS$")]
+    for side in ("late", "early"):
+        VIEW_CHECKS[f"_{corner}_{side}.lib"] = [
+            ("model read back", f"logs/handoff_check_timing_{role}_{side}.log", SESSION_PASS.format(what="model")),
+            ("late and early models against block", f"handoff_work/model_{corner}_check.txt",
+             r"^model check .*: PASS$")]
 for mode in ("func", "scan_shift"):
     for corner in ("SS", "TT", "FF"):
-        checks = [("read with the netlist", "logs/handoff_check_netlist.log", SESSION_PASS.format(what="netlist")),
-                  ("picks equal to sign-off's", f"logs/handoff_sdc_{mode}_{corner}.log", r"FLW-0245\] picks match")]
-        if corner != "TT":
-            checks.append(("same timing as the source", "handoff_work/sdc_check.txt",
-                           rf"^\S+ {mode} {corner} .*\n +generated .* same$"))
-        VIEW_CHECKS[f"_{mode}_{corner.lower()}.sdc"] = checks
+        VIEW_CHECKS[f"_{mode}_{corner.lower()}.sdc"] = [
+            ("read with the netlist", "logs/handoff_check_netlist.log", SESSION_PASS.format(what="netlist")),
+            ("picks equal to sign-off's", f"logs/handoff_sdc_{mode}_{corner}.log", r"FLW-0245\] picks match"),
+            ("same timing as the source", "handoff_work/sdc_check.txt",
+             rf"^\S+ {mode} {corner} .*\n +generated .* same$")]
 
 REPOSITORY_FILES = [
     ("flow/pins/south_order.txt", "Transcribed south pin order"),

@@ -1,6 +1,6 @@
 # ======================================================================
 # model_check.py
-# Hand-off timing model against the block's port timing
+# Hand-off timing models against the block's port timing
 # ======================================================================
 
 import argparse
@@ -8,20 +8,19 @@ import sys
 
 # The model stands in for the block in the top-level timing of every
 # port path, whose hold uncertainty is 8 ps. A model error of up to a
-# quarter of that is accepted. Exact agreement is not expected, because
-# the model puts the top's load straight on each output's driver and so
-# leaves out the resistance of the wire to the pin.
+# quarter of that is accepted.
 TOLERANCE = 2.0
-
-# write_timing_model gives each output one clock-to-output value per
-# edge, the late one, which the top then also takes as the early one.
-# The early delays are listed against it but do not fail the check, and
-# hold on paths from the outputs is timed on the netlist instead.
-UNGATED = ("early",)
 
 INTERFACES = ("xb_req", "xb_rsp", "axi", "cmd")
 KINDS = {"input": ("setup", "hold"), "output": ("late", "early")}
-HEADER = ["port", "direction", "kind", "edge", "value"]
+HEADER = ["port", "direction", "kind", "edge", "load", "value"]
+
+
+def number(text, path, line_number):
+    try:
+        return float(text)
+    except ValueError:
+        raise ValueError(f"{path}: unparsed number on line {line_number}: {text!r}")
 
 
 def read_table(path):
@@ -31,16 +30,16 @@ def read_table(path):
         lines = [line.rstrip("\n") for line in stream if not line.startswith("#")]
     if not lines or lines[0].split("\t") != HEADER:
         raise ValueError(f"{path}: header is not {' '.join(HEADER)}")
-    for number, line in enumerate(lines[1:], 2):
+    for line_number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) != 5 or fields[1] not in KINDS or fields[2] not in KINDS[fields[1]] \
+        if len(fields) != len(HEADER) or fields[1] not in KINDS or fields[2] not in KINDS[fields[1]] \
                 or fields[3] not in ("rise", "fall"):
-            raise ValueError(f"{path}: unparsed line {number}: {line!r}")
-        port, direction, kind, edge, value = fields
-        try:
-            values[(port, kind, edge)] = None if value == "none" else float(value)
-        except ValueError:
-            raise ValueError(f"{path}: unparsed value on line {number}: {line!r}")
+            raise ValueError(f"{path}: unparsed line {line_number}: {line!r}")
+        port, direction, kind, edge, load, value = fields
+        key = (port, kind, edge, number(load, path, line_number))
+        if key in values:
+            raise ValueError(f"{path}: line {line_number} repeats {port} {kind} {edge} at {load} fF")
+        values[key] = None if value == "none" else number(value, path, line_number)
         directions[port] = direction
     if not values:
         raise ValueError(f"{path}: no ports")
@@ -54,11 +53,12 @@ def interface_of(port):
     return None
 
 
-def worst(ports, block, kind):
-    # Early delays are worst when short, the others when long
+def worst(ports, block, kind, load):
+    # Early delays and hold requirements are worst when short, the
+    # others when long
     scored = []
     for port in ports:
-        found = [block[(port, kind, edge)] for edge in ("rise", "fall")]
+        found = [block.get((port, kind, edge, load)) for edge in ("rise", "fall")]
         found = [value for value in found if value is not None]
         if found:
             scored.append((min(found) if kind == "early" else max(found), port))
@@ -88,7 +88,8 @@ def main():
     faults = []
     for key in sorted(set(block) ^ set(model)):
         side = "block" if key in block else "model"
-        faults.append(f"{key[0]} {key[1]} {key[2]} is in the {side} table only")
+        faults.append(f"{key[0]} {key[1]} {key[2]} at {key[3]:g} fF is in the {side} table only")
+    loads = sorted({key[3] for key in block})
 
     # Every value of every port is compared
     rows = {}
@@ -103,13 +104,12 @@ def main():
             rows[key] = (block_value, model_value, None, verdict)
             continue
         difference = model_value - block_value
-        if key[1] in UNGATED:
-            verdict = "late only"
-        else:
-            verdict = "ok" if abs(difference) <= TOLERANCE else "FAIL"
+        verdict = "ok" if abs(difference) <= TOLERANCE else "FAIL"
         rows[key] = (block_value, model_value, difference, verdict)
 
-    # Worst port of each kind and one ordinary port per interface side
+    # Worst port of each kind at the largest load and one ordinary port
+    # per interface side
+    heavy = loads[-1]
     shown = []
     if arguments.show:
         missing = [port for port in arguments.show if port not in directions]
@@ -127,14 +127,14 @@ def main():
             chosen = []
             notes = []
             for kind in kinds:
-                port, scored = worst(ports, block, kind)
+                port, scored = worst(ports, block, kind, heavy)
                 if port is None:
                     faults.append(f"no {interface} {direction} has a {kind} value in the block")
                     continue
                 notes.append(f"worst {kind} {port}")
                 if port not in chosen:
                     chosen.append(port)
-            port, scored = worst(ports, block, kinds[0])
+            port, scored = worst(ports, block, kinds[0], heavy)
             if scored:
                 ordinary = scored[len(scored) // 2][1]
                 notes.append(f"ordinary {ordinary}")
@@ -145,42 +145,49 @@ def main():
     def line(key, row):
         block_value, model_value, difference, verdict = row
         text = lambda value: "none" if value is None else f"{value:.2f}"
-        return (f"  {key[0]:<22} {key[1]:<6} {key[2]:<5} {text(block_value):>9} "
+        return (f"  {key[0]:<22} {key[1]:<6} {key[2]:<5} {key[3]:>5g} {text(block_value):>9} "
                 f"{text(model_value):>9} {text(difference):>8}  {verdict}")
 
-    print(f"model check {arguments.label}: values in ps, difference is model less block, "
+    print(f"model check {arguments.label}: values in ps, loads in fF, difference is model less block, "
           f"tolerance {TOLERANCE:.1f} ps")
-    print(f"  {'port':<22} {'kind':<6} {'edge':<5} {'block':>9} {'model':>9} {'diff':>8}  verdict")
+    print(f"  {'port':<22} {'kind':<6} {'edge':<5} {'load':>5} {'block':>9} {'model':>9} {'diff':>8}  verdict")
     listed = set()
     for title, ports in shown:
         print(f"  {title}")
         for port in ports:
             for kind in KINDS[directions[port]]:
                 for edge in ("rise", "fall"):
-                    key = (port, kind, edge)
-                    if key in rows:
-                        print(line(key, rows[key]))
-                        listed.add(key)
+                    for load in loads:
+                        key = (port, kind, edge, load)
+                        if key in rows:
+                            print(line(key, rows[key]))
+                            listed.add(key)
 
-    failing = [key for key, row in rows.items() if row[3] not in ("ok", "late only")]
+    failing = [key for key, row in rows.items() if row[3] != "ok"]
     others = [key for key in failing if key not in listed]
     if others:
         print(f"  other values beyond tolerance or without an arc, {len(others)}, the first 20:")
         for key in others[:20]:
             print(line(key, rows[key]))
 
-    print(f"  {'kind':<6} {'values':>7} {'beyond':>7} {'no arc':>7} {'extra':>7} {'largest':>8}")
+    print(f"  {'kind':<6} {'load':>5} {'values':>7} {'beyond':>7} {'no arc':>7} {'extra':>7} "
+          f"{'largest':>8} {'mean':>8}")
     for kind in ("setup", "hold", "late", "early"):
-        found = [row for key, row in rows.items() if key[1] == kind]
-        spread = [abs(row[2]) for row in found if row[2] is not None]
-        count = lambda verdict: sum(1 for row in found if row[3] == verdict)
-        print(f"  {kind:<6} {len(found):>7} {count('FAIL'):>7} {count('no arc'):>7} "
-              f"{count('extra arc'):>7} {max(spread, default=0.0):>8.2f}"
-              + ("  not gated" if kind in UNGATED else ""))
-    print(f"  {len(directions)} ports, {untimed} values untimed on both sides")
+        for load in loads:
+            found = [row for key, row in rows.items() if key[1] == kind and key[3] == load]
+            spread = [row[2] for row in found if row[2] is not None]
+            count = lambda verdict: sum(1 for row in found if row[3] == verdict)
+            largest = max(spread, key=abs, default=0.0)
+            mean = sum(spread) / len(spread) if spread else 0.0
+            print(f"  {kind:<6} {load:>5g} {len(found):>7} {count('FAIL'):>7} {count('no arc'):>7} "
+                  f"{count('extra arc'):>7} {largest:>8.2f} {mean:>8.2f}")
+    print(f"  {len(directions)} ports at {len(loads)} load(s), {untimed} values untimed on both sides")
 
     if not any(row[2] is not None for row in rows.values()):
         faults.append("no value was compared")
+    for kind in ("setup", "hold", "late", "early"):
+        if not any(key[1] == kind and row[2] is not None for key, row in rows.items()):
+            faults.append(f"no {kind} value was compared")
     if failing:
         faults.append(f"{len(failing)} value(s) beyond {TOLERANCE:.1f} ps or without an arc")
     if faults:
