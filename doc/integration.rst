@@ -540,19 +540,21 @@ that is missing, empty or unreadable, or whose pins differ from the
 abstract's. The ``build/`` folder lies outside the checkout, and none of
 these files is committed.
 
-================================  ===========================================  ==================
-File                              Content                                      Corner
-================================  ===========================================  ==================
-``oilbird_rsv.odb``               Final database                               All
-``oilbird_rsv.gds``               Layout, a copy of the final GDS              All
-``oilbird_rsv.lef``               Abstract with pins and obstructions          All
-``oilbird_rsv_ss.lib``            Timing model, functional mode                SS, 0.63 V, 100 C
-``oilbird_rsv_ff.lib``            Timing model, functional mode                FF, 0.77 V, 0 C
-``oilbird_rsv.v``                 Netlist without taps, fill and decap         All
-``oilbird_rsv.spef``              Extracted parasitics of the netlist          SS and FF
-``oilbird_rsv_func_*.sdc``        Functional constraints, one per corner       SS, TT and FF
-``oilbird_rsv_scan_shift_*.sdc``  Scan shift constraints, one per corner       SS, TT and FF
-================================  ===========================================  ==================
+==================================  ===========================================  ==================
+File                                Content                                      Corner
+==================================  ===========================================  ==================
+``oilbird_rsv.odb``                 Final database                               All
+``oilbird_rsv.gds``                 Layout, a copy of the final GDS              All
+``oilbird_rsv.lef``                 Abstract with pins and obstructions          All
+``oilbird_rsv_ss_late.lib``         Timing model for setup, functional mode      SS, 0.63 V, 100 C
+``oilbird_rsv_ss_early.lib``        Timing model for hold, functional mode       SS, 0.63 V, 100 C
+``oilbird_rsv_ff_late.lib``         Timing model for setup, functional mode      FF, 0.77 V, 0 C
+``oilbird_rsv_ff_early.lib``        Timing model for hold, functional mode       FF, 0.77 V, 0 C
+``oilbird_rsv.v``                   Netlist without taps, fill and decap         All
+``oilbird_rsv.spef``                Extracted parasitics of the netlist          SS and FF
+``oilbird_rsv_func_*.sdc``          Functional constraints, one per corner       SS, TT and FF
+``oilbird_rsv_scan_shift_*.sdc``    Scan shift constraints, one per corner       SS, TT and FF
+==================================  ===========================================  ==================
 
 The committed file ``runs/handoff-manifest.txt``, written by
 ``make handoff-manifest RUN=NAME`` (``scripts/handoff_manifest.py``),
@@ -563,18 +565,8 @@ whose check failed is listed as not handed over.
 
 A chip team receives the views above, the chain list, the pin order and
 the spare list. It does not receive the SRAM macros' layout (the GDS holds
-them as empty cells, because the kit gives them as abstracts only), a
-model of scan shift, or an early clock-to-output in the models. In the
-hand-offs of runs 13 and 14 (*Run 14 and the hand-off of release 1.3's
-layout*, section 5) the timing models of both steppings fail their check
-at the ``xb_req`` outputs, by up to 0.85 ps beyond the 2.0 ps allowed, so
-no model is handed over, and the block's port timing at the top has to
-come from the netlist, the SPEF and the constraint files. The models'
-clock-to-output tables count the top's load in place of the load that
-each output's driver sees inside the block, not on top of it, so every
-output arc is early, and the check's block side does not count the 4 fF
-set on the outputs once the SPEF is read, so the check understates the
-error.
+them as empty cells, because the kit gives them as abstracts only) or a
+model of scan shift.
 
 The chain list (``scan_chains.txt``) stays in A0's run folder
 ``build/oilbird_rsv/`` and serves both steppings, since B0 keeps every
@@ -583,16 +575,69 @@ repository as committed, and B0's list of spare cells used and left is
 the committed file ``runs/b0-spare-cells.txt``, written from B0's
 database by ``make b0-spare-list``.
 
-Each timing model is written in a session that loads its corner alone,
-with the RVT views that the repair stage's cell swaps need. It is written
-from the functional constraints less the input driving cell, the output
-load and the derates, so the models carry no derate and take their port
-environment from the top. They hold ``scan_en`` and ``test_mode`` low, so
-scan shift is timed on the netlist and parasitics with its own
-constraints. An output's clock-to-output arc holds the late delay only,
-which the top also takes as the early one. Hold on paths from the block's
-outputs must therefore be timed on the netlist and parasitics, not on the
-models. VDD and VSS appear in the models as inputs without arcs.
+11.1 Timing models
+------------------
+
+Each corner has a late and an early library of the same cell
+``oilbird_rsv``, with the same pins and the same setup and hold arcs. They
+differ only in the clock-to-output and output transition tables, which
+hold the block's latest and earliest arrival at each output. A top timed
+in OpenSTA reads them as follows, and other timers take the late library
+for maximum-delay and the early one for minimum-delay analysis.
+
+.. code-block:: tcl
+
+   read_liberty -max oilbird_rsv_ss_late.lib
+   read_liberty -min oilbird_rsv_ss_early.lib
+
+Read alone, the late library serves hold too, and is then up to 289 ps
+optimistic for hold on paths from the block's outputs (``axi_awvalid`` at
+SS, *Release 1.5: timing models from the block's own timing*, section 3).
+
+Every output pin has a capacitance of 0. A table's load index is the
+load that the top puts on the port, its own wire and pins, and each value
+is the block's arrival at the port with that load added to the block's
+own output net, so the wire from the driver to the pin is counted inside
+the table. The index runs from 1.44 to 92.16 fF, and loads outside it are
+extrapolated. Each output arc starts at the ``gpu_clk`` pin (``ref_clk``
+for ``scan_out[16]``), so the values include the block's clock insertion
+delay, which the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+of the clock pins give for the top's clock tree.
+
+An input's setup and hold are single values, found with an ideal input
+transition and no driving cell. A slow transition at the top lengthens
+the block's first stage, which the models do not show. The models hold
+``scan_en`` and ``test_mode`` low, so scan shift is timed on the netlist
+and parasitics with its own constraints. They carry no derate: the top
+applies its own. VDD and VSS appear as inputs without arcs.
+
+The libraries are made in three steps. ``write_timing_model`` writes one
+library in a session that loads its corner alone, with the RVT views that
+the repair stage's cell swaps need, from the functional constraints less
+the input driving cell, the output load and the derates. The block is
+then timed flat at each of that library's seven table loads
+(``flow/model_tables.tcl``), and ``scripts/model_tables.py`` writes the
+late and the early library from it, keeping every other line of the
+written one. The written library alone moves only the output driver's
+delay with the load, not that of the wire behind it, and is up to 5.6 ps
+early at 8 fF (same record, section 3).
+
+A model is handed over only after its port timing has been compared with
+the block's own. The block is timed flat on the hand-off database and
+parasitics, and the models through a wrapper holding one instance of the
+cell, both under the model's constraints with 0 ps port delays and no
+clock uncertainty, at 0 fF and at 8 fF on every output. Setup, hold,
+late and early clock-to-output at every port of the crossbar, AXI and
+command interfaces must agree within 2.0 ps, or ``make handoff`` fails.
+The block's session reads the parasitics again after each change of
+load, because the timer keeps each driver's reduced net from its first
+delay calculation, with the port load of that moment. ``make
+handoff-model-test`` shows the check refusing A0's SS models after one
+input's setup, one output's late table and one output's early table
+have each been moved by 5 ps.
+
+11.2 Constraint files
+---------------------
 
 The constraint files are written from ``constraints/func.sdc`` and
 ``constraints/scan_shift.sdc``, which sign-off reads. These count the port
@@ -610,20 +655,10 @@ scan shift differ from sign-off's.
 
 ``make handoff`` must follow ``make signoff``, because it reads sign-off's
 parasitics and checks each pick against the register that sign-off's own
-session used. It then times the SS and FF files and their source files on
-the final database with sign-off's parasitics, and fails on any difference
-in worst setup or hold slack, in any endpoint's slack, or in the number of
-constrained or unconstrained endpoints. The table is kept in
-``handoff_work/sdc_check.txt`` of each run folder. ``make
+session used. It then times the files of every corner and their source
+files on the final database with sign-off's parasitics, and fails on any
+difference in worst setup or hold slack, in any endpoint's slack, or in
+the number of constrained or unconstrained endpoints. The table is kept
+in ``handoff_work/sdc_check.txt`` of each run folder. ``make
 handoff-sdc-refusal`` moves one port budget of A0's functional SS file by
 10 ps and shows the check refusing the copy.
-
-A model is handed over only after its port timing has been compared with
-the block's own. The block is timed flat on the hand-off database and
-parasitics, and the model through a wrapper holding one instance of it,
-both under the model's constraints with 0 ps port delays, no clock
-uncertainty and 4 fF on every output. Setup, hold and late
-clock-to-output at every port of the crossbar, AXI and command
-interfaces must agree within 2.0 ps, or ``make handoff`` fails. ``make
-handoff-model-test`` shows the check refusing A0's SS model after one
-setup value has been moved by 5 ps.

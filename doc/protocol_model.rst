@@ -11,12 +11,13 @@ The write side of Oilbird-RSV is checked by two Murphi models before and
 beside its RTL. The message model (``model/murphi/messages.m``) follows a
 tile from its TILE packet to its bitmap bit, and a pass from its setup to
 the release of its slot, as messages between the decoder, the tile lists,
-the scheduler, the staging buffer, the write master, the AXI slave and the
-write tracker. The pipeline model (``model/murphi/tracker_pipeline.m``)
-clocks the write tracker one cycle per rule firing, with its per-ID count
-table, retire queue, bitmap read-modify-write, pass counts, read-out and
-clear, against a master and bus that act freely every cycle. Both are
-checked with rumur at the smallest sizes at which requests collide.
+the scheduler, the crossbar, the staging buffer, the write master, the AXI
+slave and the write tracker. The pipeline model
+(``model/murphi/tracker_pipeline.m``) clocks the write tracker one cycle
+per rule firing, with its per-ID count table, retire queue, bitmap
+read-modify-write, pass counts, read-out and clear, against a master and
+bus that act freely every cycle. Both are checked with rumur at the
+smallest sizes at which requests collide.
 
 1 Message model
 ===============
@@ -32,7 +33,10 @@ TILE, PASS_END              Command link, decoder  Decoder open (state machine o
                                                    the interface specification)
 end_pass                    Scheduler, tracker     Slot open and ended, fewer
                                                    than all markers counted
-Tile read                   Scheduler, staging     Issue rule of the stepping
+Tile read                   Scheduler, crossbar    Issue rule of the stepping
+Crossbar burst              Crossbar, staging      Read outstanding, and for a
+                                                   doubled burst a free slot
+                                                   besides its own
 AW burst (with W beats)     Master, slave          ID owned by the job
 B response                  Slave, tracker         ID owned, count above zero,
                                                    tile not yet retired
@@ -51,6 +55,26 @@ surface and its fence has not been acknowledged. The release at the
 fence's response, the property of the hold and its fault switches come
 with the B0 patch, so the B0 runs take the message model of the patched
 tree.
+
+A tile read reserves its staging slot and joins the crossbar's queue,
+which stands for the request on ``xb_req``. The crossbar returns tiles in
+request order, one burst at a time, and a burst lands in staging in one
+step. A0 is checked against the current crossbar, whose burst is one
+tile. B0 is checked against the crossbar's next stepping, which may double
+any burst, so every interleaving of single and doubled bursts is covered.
+
+The specification gives the doubled burst only as the reason for the B0
+rule, and the model reads it as follows. A doubled burst carries the
+requested tile and a second tile's worth of beats, and staging must take
+both without back-pressure. The tile goes to the slot that its read
+reserved. The second part needs a slot that no read holds, and that slot
+is free again when the burst ends. This is the only reading under which
+the rule changes anything. A read still reserves one slot, so a burst
+that carried only tiles of earlier reads would find every slot it needs
+already reserved. Bursts do not overlap on the one ingress, so a single
+spare slot serves every burst in turn, which is the one slot of 14 that
+the B0 rule keeps free (*Oilbird-RSV specification*, section 6.1). A
+doubled burst that finds no free slot stops the run with an error.
 
 2 Pipeline model
 ================
@@ -89,7 +113,9 @@ stages ahead writes.
 =======
 
 The sizes below are the smallest at which IDs, rows, slots and staging
-slots are contended.
+slots are contended. With two staging slots the rule of one free slot
+lets two reads wait at the crossbar, so a doubled burst can find staging
+full, while the rule of two free slots still lets a read issue.
 
 ==================  ========  =========
 Size                Messages  Pipeline
@@ -100,6 +126,7 @@ Passes per run      3         2
 Tiles per run       3         2
 IDs                 2         2
 Staging slots       2         (none)
+Reads at crossbar   2         (none)
 Bitmap positions    2         2 rows x 2
 Bursts per tile     2         2
 Bitmap bursts       2         (none)
@@ -118,6 +145,8 @@ ID held by one owner                  Ownership    Messages
 Retire queue holds retired tiles      Ownership    Messages
 once
 Staging slot held by one tile         Ownership    Messages
+Doubled burst finds a free staging    Ownership    Messages, B0 only
+slot                                               (checked at the burst)
 Slot holds one pass                   Ownership    Messages
 Pool offers a free ID                 Ownership    Pipeline
 ID held by one tile                   Ownership    Pipeline
@@ -138,9 +167,9 @@ Every pass is fenced                  Liveness     Messages
 The B0 hold is stated over the tiles rather than over the issue enable.
 While both slots are open on one surface and the older pass's fence has
 had no response, no tile of the younger slot may be staged, held by an ID
-or set in its bitmap. The model has no crossbar, so the tile read into
-staging stands for the request on ``xb_req``, and the first younger read
-breaks the property at once.
+or set in its bitmap. A tile waiting at the crossbar counts as read, so
+the first younger read breaks the property at once, before its burst
+lands.
 
 5 Results
 =========
@@ -148,18 +177,24 @@ breaks the property at once.
 The results below are from one run of ``make model`` with
 ``MODEL_THREADS=3``, in which the B0 model was taken from the patched tree
 and so checked the rule that releases the younger pass at the older
-fence's response, together with the property of the hold. The verifiers
-were compiled with ``cc -O2 -mcx16`` and ran on a shared machine, so the
-times are a guide only. No run found an error. An invariant adds no
-state, so the B0 count is the same with and without the hold's property.
+fence's response, together with the property of the hold, and the rule
+of two free staging slots against the doubled burst. The verifiers were
+compiled with ``cc -O2 -mcx16`` and ran on a shared machine, so the times
+are a guide only. No run found an error. An invariant adds no state, so
+the B0 count is the same with and without the hold's property.
 
 ===================  ==========  ===========  ==========
 Run                  States      Rules fired  Time
 ===================  ==========  ===========  ==========
-Messages, A0         2,705,467   9,953,712    73 s
-Messages, B0         1,483,423   5,127,380    38 s
-Pipeline             2,024,652   15,115,140   115 s
+Messages, A0         3,810,043   14,601,040   128 s
+Messages, B0         1,788,579   6,602,968    52 s
+Pipeline             2,024,652   15,115,140   145 s
 ===================  ==========  ===========  ==========
+
+The crossbar's queue raised the message model's counts. An earlier run
+of the same command, on the model that staged a read at once, gave
+2,705,467 states for A0 and 1,483,423 for B0. The pipeline model was the
+same in both runs and took 117 s in the earlier one.
 
 The pipeline model first ran at three passes and three tiles. It was
 stopped after 15 minutes with over 14 million states and a growing queue,
@@ -200,6 +235,8 @@ Msg B0  13        Hold released when the older pass         Younger pass held un
                   completes                                 fence's response
 Msg B0  14        Hold released when the master takes the   Younger pass held until the older
                   older fence, before its response          fence's response
+Msg B0  15        Tile read needs one free staging slot     Doubled burst with no free staging
+                                                            slot
 Pipe    1         Issue and response on one ID add          Count matches the bus
                   instead of cancelling
 Pipe    2         Response on a zero count decremented      Range error on the count
@@ -245,24 +282,37 @@ once the decisions below were made. Each is now part of the design.
 8 What the models leave out
 ===========================
 
-The message model leaves out the command packets before FENCE_HIGH (a
-setup is one step), the crossbar (a read is staged at once), the W channel
-as a separate stream (a burst is one message), the eight-beat bitmap
-write-out (two bursts stand for eight) and resets. The pipeline model
-leaves out the master's job order and the staging buffer, the pass-end ID
-and its nine writes (the slot is released after the clear), and the
-liveness property. Neither model has more than two IDs, so the 64-to-1
-selects and the timing of the count update are left to the RTL and to
-static timing.
+The message model leaves out the command packets before FENCE_HIGH (a setup
+is one step), the crossbar's latency and the beats of its bursts (a burst
+lands in one step), the W channel as a separate stream (an AXI burst is one
+message), the eight-beat bitmap write-out (two bursts stand for eight) and
+resets. The pipeline model leaves out the master's job order and the
+staging buffer, the pass-end ID and its nine writes (the slot is released
+after the clear), and the liveness property. Neither model has more than
+two IDs, so the 64-to-1 selects and the timing of the count update are left
+to the RTL and to static timing.
 
 The B0 hold and its release at the older fence's response are checked by
 the property of section 4, which fails when the hold is removed or
 released early (faults 12 to 14). The message model has no clock, so the
 edges from that response to the younger pass's first request are left to
-the B0 testbench case of section 9. The B0 rule of two free staging
-slots has no property. A run of the B0 model with one free slot needed
-also found no error (1,770,119 states), so that rule rests on the B0
-testbench runs.
+the B0 testbench case of section 9.
+
+The B0 rule of two free staging slots is checked by the doubled burst of
+section 1, which finds staging full when a read needs only one free slot
+(fault 15). The model leaves out what the second tile's worth of a doubled
+burst holds and how the datapath frees its slot, because the specification
+says neither. The B0 RTL does not free it either. Its ingress takes the
+beats after each ``xb_rsp_last`` as a new tile under the next read tag, so
+a second tile's worth that ends with ``xb_rsp_last`` would hold a slot
+until it is written out like a tile. The model also relies on that slot
+being free before the next burst lands. If the second part stayed longer,
+one spare slot would not be enough once two reads wait at the crossbar. A
+variant of the B0 model with three staging slots, in which that slot is
+freed at any later step, stopped after 771 states on a doubled burst with
+no free slot (two reads, then two doubled bursts). The two staging slots of
+section 3 cannot show this, because the B0 rule then lets only one read
+wait.
 
 9 Testbench cases
 =================

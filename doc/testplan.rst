@@ -408,11 +408,13 @@ tile left may complete a few cycles early, before its end markers leave
 the lists, which changes no output that the interface defines.
 
 The message model was run with the patched rule and three threads. It
-found no error in 1,483,423 states (5,127,380 rules fired, 51 s), against
-1,404,239 states with the hold ending when the older slot frees. With the
+found no error in 1,788,579 states (6,602,968 rules fired, 52 s), against
+1,689,059 states with the hold ending when the older slot frees. With the
 symmetric rule (fault 4) it reports a deadlock, and with the hold removed
 or released before the older fence's response (faults 12 to 14) the
-invariant of the hold fails.
+invariant of the hold fails. With a tile read that needs only one free
+staging slot (fault 15), a doubled burst of the crossbar's next stepping
+finds staging full.
 
 The same bench on the A0 RTL fails as it must. In ``issue_rule`` 14 reads
 go with W held and 15 after one tile, 37 younger tiles are requested

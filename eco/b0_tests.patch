@@ -18,7 +18,7 @@
    },
 --- a/model/murphi/messages.m
 +++ b/model/murphi/messages.m
-@@ -125,7 +125,20 @@
+@@ -127,7 +127,20 @@
      if FAULT = 4 then
        return !(slot_open[1-s] & slot_surface[1-s] = slot_surface[s]);
      end;
@@ -40,14 +40,17 @@
    end;
    return true;
  end;
-@@ -210,6 +223,14 @@
+@@ -217,6 +230,17 @@
    return n;
  end;
  
 +-- Some tile of slot s has left its list
 +function any_tile_read(s : slot_t) : boolean;
 +begin
-+  return exists k : 0..STAGING-1 do k < done_count & done_queue[k].slot = s end
++  return exists k : 0..STAGING-1 do
++           k < request_count & request_queue[k].slot = s
++           | k < done_count & done_queue[k].slot = s
++         end
 +       | exists i : id_t do id_state[i].owner = TILE & id_state[i].tile.slot = s end
 +       | exists p : pos_t do bitmap[s][p] end;
 +end;
@@ -55,7 +58,7 @@
  -- ----------------------------------------------------------------------
  -- Command link
  -- ----------------------------------------------------------------------
-@@ -692,6 +713,13 @@
+@@ -736,6 +760,13 @@
      end
    end;
  

@@ -299,8 +299,9 @@ PROBE_PORT ?= xb_req_tile_y[7]
 .PHONY: model-load-probe
 
 model-load-probe: $(RUN_DIR)/handoff_work/func_model.sdc flow/model_load_probe.tcl $(MODEL_CHECK_INPUTS)
-	$(call model_check_session,load_probe,$(RUN_DIR),MODEL_CHECK_SIDE=block HANDOFF_CORNER=slow \
-		MODEL_CHECK_LOADS=0 PROBE_PORT='$(PROBE_PORT)' MODEL_WRAPPER=$(RUN_DIR)/handoff_work/load_probe_wrapper.v \
+	$(call handoff_script,model_load_probe.tcl,load_probe,$(RUN_DIR),FLOW_SDC=$(RUN_DIR)/handoff_work/func_model.sdc \
+		MODEL_CHECK_SIDE=block HANDOFF_CORNER=slow MODEL_CHECK_LOADS=0 PROBE_PORT='$(PROBE_PORT)' \
+		MODEL_WRAPPER=$(RUN_DIR)/handoff_work/load_probe_wrapper.v \
 		MODEL_CHECK_TABLE=$(RUN_DIR)/handoff_work/load_probe_block.tsv)
 	@grep -E "^=== |^ +[0-9.]+ +[0-9.]+ +[0-9.]+ +[0-9.]+ . [^ ]+/[A-Z]+ |^ +[0-9.]+ +[0-9.]+ +[0-9.]+ . [^ ]+ \(out\)" \
 		$(RUN_DIR)/logs/handoff_load_probe.log
@@ -317,7 +318,7 @@ MANIFEST_COMMIT ?= $(shell git rev-parse --short HEAD)$(shell git diff --quiet H
 
 handoff-manifest:
 	@test -n "$(RUN)" || { echo "name the run: make handoff-manifest RUN=NAME"; exit 1; }
-	python3 scripts/handoff_manifest.py --run $(RUN) --commit $(MANIFEST_COMMIT) --out $(MANIFEST) \
+	python3 scripts/handoff_manifest.py --run "$(RUN)" --commit $(MANIFEST_COMMIT) --out $(MANIFEST) \
 		--chains $(RUN_DIR)/scan_chains.txt \
 		a0=$(RUN_DIR):$(BUILD)/signoff/$(DESIGN) b0=$(BUILD)/$(DESIGN)_b0:$(BUILD)/signoff/$(DESIGN)_b0
 

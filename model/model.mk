@@ -12,7 +12,7 @@ MODEL_RUNS      := messages_a0 messages_b0 tracker_pipeline
 
 # Broken rules that each property must catch, by switch value
 MESSAGE_FAULTS  := 1 2 3 5 6 7 8 9 11
-MESSAGE_FAULTS_B0 := 4 12 13 14
+MESSAGE_FAULTS_B0 := 4 12 13 14 15
 PIPELINE_FAULTS := 1 2 3 4 5 6 7
 
 .PHONY: model model-faults

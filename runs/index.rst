@@ -75,3 +75,5 @@ same figures from its one ``make signoff`` in a fresh clone of
 ``2743813``, whose final databases of both steppings are byte-identical
 to run 13's. A first attempt at run 14, from ``eba5df9``, lost its build
 folder before B0 was signed off and has no row.
+Release 1.5 built no stage: its hand-off views were made from run 14's
+build folder at ``d6b661b`` (``release-1.5.rst``), so it has no row.

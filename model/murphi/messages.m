@@ -80,8 +80,10 @@ var
   slot_pass      : array [slot_t] of pass_t;
   older_slot     : slot_t;
 
-  -- Tile lists and staging
+  -- Tile lists, crossbar and staging
   list           : array [core_t] of list_t;
+  request_count  : 0..STAGING;
+  request_queue  : array [0..STAGING-1] of tile_t;
   staging_free   : 0..STAGING;
   done_count     : 0..STAGING;
   done_queue     : array [0..STAGING-1] of tile_t;
@@ -132,7 +134,7 @@ end;
 
 function staging_needed() : 0..STAGING;
 begin
-  if STEPPING_B0 then
+  if STEPPING_B0 & FAULT != 15 then
     return 2;
   end;
   return 1;
@@ -194,6 +196,11 @@ begin
     end;
   end;
   for k := 0 to STAGING-1 do
+    if k < request_count then
+      if request_queue[k].slot = s then
+        n := n + 1;
+      end;
+    end;
     if k < done_count then
       if done_queue[k].slot = s then
         n := n + 1;
@@ -295,12 +302,43 @@ ruleset c : core_t do
     head_tile_ready(c) & (list[c].entry[0].slot = older_slot | !older_waiting())
   ==>
   begin
-    done_queue[done_count].slot := list[c].entry[0].slot;
-    done_queue[done_count].pass := list[c].entry[0].pass;
-    done_queue[done_count].pos := list[c].entry[0].pos;
-    done_count := done_count + 1;
+    request_queue[request_count].slot := list[c].entry[0].slot;
+    request_queue[request_count].pass := list[c].entry[0].pass;
+    request_queue[request_count].pos := list[c].entry[0].pos;
+    request_count := request_count + 1;
     staging_free := staging_free - 1;
     pop_list(c);
+  end;
+end;
+
+-- ----------------------------------------------------------------------
+-- Crossbar
+-- ----------------------------------------------------------------------
+
+-- A doubled burst, sent only by the crossbar stepping that B0 meets, also
+-- carries a second tile's worth of beats. Staging must take it without
+-- back-pressure in a slot that no read holds, and that slot is free again
+-- once the burst ends, so a burst lands in one step.
+ruleset doubled : boolean do
+  rule "crossbar burst"
+    request_count > 0 & (STEPPING_B0 | !doubled)
+  ==>
+  begin
+    if doubled & staging_free = 0 then
+      error "doubled burst with no free staging slot";
+    end;
+
+    done_queue[done_count] := request_queue[0];
+    done_count := done_count + 1;
+    for k := 0 to STAGING-2 do
+      if k+1 < request_count then
+        request_queue[k] := request_queue[k+1];
+      else
+        undefine request_queue[k];
+      end;
+    end;
+    undefine request_queue[STAGING-1];
+    request_count := request_count - 1;
   end;
 end;
 
@@ -599,6 +637,8 @@ begin
     list[c].count := 0;
     undefine list[c].entry;
   end;
+  request_count := 0;
+  undefine request_queue;
   staging_free := STAGING;
   done_count := 0;
   undefine done_queue;
@@ -649,7 +689,7 @@ invariant "retire queue holds retired tiles once"
   end;
 
 invariant "staging slot held by one tile"
-  staging_free + done_count
+  staging_free + request_count + done_count
     + (job = TILE_JOB ? 1 : 0) = STAGING;
 
 invariant "slot holds one pass"
@@ -665,8 +705,11 @@ invariant "slot holds one pass"
       end
     end
   & forall k : 0..STAGING-1 do
-      k < done_count ->
-        slot_open[done_queue[k].slot] & slot_pass[done_queue[k].slot] = done_queue[k].pass
+      (k < request_count ->
+         slot_open[request_queue[k].slot]
+         & slot_pass[request_queue[k].slot] = request_queue[k].pass)
+      & (k < done_count ->
+           slot_open[done_queue[k].slot] & slot_pass[done_queue[k].slot] = done_queue[k].pass)
     end
   & forall i : id_t do
       id_state[i].owner = TILE ->

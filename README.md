@@ -15,16 +15,17 @@ at SS, 0.63 V, 100 C.
 The picture is `make picture-final`'s 64-colour copy of run 13's final
 layout of stepping A0.
 
-This commit is release 1.4 (run 14, `runs/release-1.4.rst`). It follows
-release 1.3 (`eba5df9`, run 13), release 1.2 (`d5dde8e`, run 11),
-release 1.1 (run 10) and release 1.0 (run 9, `eedd4ca`). Release 1.4
-changes the hand-off and nothing that builds the layout: run 14 rebuilt
-release 1.3 from a fresh clone with an empty build folder, and its final
-databases of both steppings are byte-identical to run 13's. The sign-off
-command gives SIGNOFF PASS on both steppings of run 14 in their sign-off
-and release runs, and the project's own design figures pass on both, so
-both steppings are signed off at release 1.4. The figures below are run
-14's, which equal run 13's.
+This commit is release 1.5 (`runs/release-1.5.rst`). It follows release
+1.4 (`be61fa0`, run 14), release 1.3 (`eba5df9`, run 13), release 1.2
+(`d5dde8e`, run 11), release 1.1 (run 10) and release 1.0 (run 9,
+`eedd4ca`). Release 1.5 hands over Liberty timing models that match the
+block's own port timing, a late and an early library a corner, and adds
+the crossbar to the message model. Nothing that builds the layout
+changed: its views were made from run 14's build folder, whose stage
+outputs still have run 14's SHA-256. The sign-off command gives SIGNOFF
+PASS on both steppings of run 14 in their sign-off and release runs, and
+the project's own design figures pass on both, so both steppings are
+signed off. The figures below are run 14's, which equal run 13's.
 
 ## Targets and results
 
@@ -115,19 +116,32 @@ Both steppings are signed off (run 14, as run 13). Closed at this commit:
   on it. Its function checks run in CI.
 - The Murphi message model checks the B0 hold with an invariant that no
   tile of the younger pass leaves its list while the older pass on its
-  surface waits for its fence's response. `make model` finds no error
-  (B0 model 1,483,423 states, A0 2,705,467), and the property fails with
-  the hold removed or released early (`make model-faults`).
-- The hand-off of run 14's layout (`make handoff`, `runs/release-1.4.rst`,
-  sections 4 to 6), listed with sizes, SHA-256 and passed checks in
-  `runs/handoff-manifest.txt` (see Hand-off below). Its constraint files
+  surface waits for its fence's response, and the rule of two free
+  staging slots against a doubled burst from the crossbar's next
+  stepping. `make model` finds no error (B0 model 1,788,579 states, A0
+  3,810,043), and the properties fail with the hold removed or released
+  early or with one free slot needed (`make model-faults`).
+- The hand-off of run 14's layout (`make handoff` at `d6b661b`,
+  `runs/release-1.5.rst`), listed with sizes, SHA-256 and passed checks
+  in `runs/handoff-manifest.txt` with no fault (see Hand-off below).
+  Its timing models, a late and an early library at SS and at FF for
+  each stepping, agree with the block's own port timing within 0.66 ps
+  at 0 and 8 fF on every output, for setup, hold, late and early
+  clock-to-output at all 1,486 interface ports. Its constraint files
   stand alone, one a mode and corner, each naming the register that
-  sign-off picks there; all 12 picks equal sign-off's, and the SS and FF
-  files time every endpoint as their source files do. The timing views
-  read the RVT views (39 ports had no arc before) and are written without
-  the output load (8 to 12 ps on every output before) and without
-  derates. Every view but the GDS and SPEF, whose dates differ, is
-  byte-identical to that of run 13's hand-off.
+  sign-off picks there; all 12 picks equal sign-off's, and the files of
+  every corner, TT now included, time every endpoint as their source
+  files do.
+- The model check's block side now carries the load it sets: the timer
+  keeps each driver's reduced net from its first delay calculation, so
+  the block's parasitics are read again after each `set_load` (`make
+  model-load-probe`). Release 1.4's models as written are exact at 0 fF
+  and up to 5.56 ps early at 8 fF, because they leave out the wire's delay
+  at the top's load, and hold no early value (`make model-written-check`,
+  `runs/release-1.5.rst`, section 3).
+- `make -n signoff` lists the steps and runs none: on an empty build
+  folder with `SIGNOFF_ARGS=--record` it left the folder empty and
+  `runs/signoff.csv` unchanged.
 - Run 14, from a fresh clone of `2743813` with an empty build folder:
   one `make signoff SIGNOFF_ARGS=--record` took 4 h 25 min alone on the
   machine and passed every step, and its final databases of both
@@ -151,26 +165,6 @@ Both steppings are signed off (run 14, as run 13). Closed at this commit:
   (run 11's record, section 7).
 
 Open:
-- The timing models are not handed over. Their check against the
-  block's own port timing fails at the `xb_req` outputs, where the late
-  clock-to-output is up to 2.40 ps (SS) and 2.85 ps (FF) early against
-  the 2.0 ps allowed; setup and hold agree exactly. `make model-cause` and
-  `make model-load-probe` on run 14 show why: the model writer counts
-  the top's load in place of the block's own output net (16.5 fF at the
-  worst port) instead of on top of it, so every output is early by the
-  driver's delay between the two; and the check's block side does not
-  see the 4 fF set on the outputs at all once the SPEF is read, so the
-  check understates the error (`runs/release-1.4.rst`, section 5). A chip
-  team has to time the block's ports on the netlist, the SPEF and the
-  constraint files. The models also hold no early clock-to-output (up to
-  288 ps optimistic for hold at the top).
-- The model check's output rows compare the model at 4 fF with the block
-  at no load; until its block side counts the load, a model that passes
-  it may still be early at outputs.
-- `make -n signoff` runs the sign-off: its recipe is one shell line that
-  names `$(MAKE)`, which make runs even with `-n`. With `SIGNOFF_ARGS=--record`
-  on an empty build folder it rewrites `runs/signoff.csv` without A0's
-  rows.
 - The gpu_clk skew meets 47 ps by 0.7 ps only. The 2.2 ps gained since
   run 11 come from routing on the clock nets of two subtrees and from one
   gate delay buffer placed 3.4 um nearer its gate, not from a change
@@ -190,9 +184,18 @@ Open:
 - The register-to-register hold buffers rose from 493 to 621 with the
   setup margin in hold repair; its effect was not separated from that of
   the scan order.
-- The rule of two free staging slots has no property in the message
-  model, because the model also passes with one, so it rests on the B0
-  testbench runs (protocol model, section 8).
+- The message model checks the rule of two free staging slots with a
+  doubled burst whose second tile's worth frees its slot when the burst
+  ends. The specification does not say what that part holds, and the B0
+  RTL would stage it as a tile, which one spare slot does not cover once
+  two reads wait at the crossbar (protocol model, section 8). The
+  doubled burst has to be defined with the fabric team.
+- The timing models were read in OpenSTA only (`read_liberty -max` and
+  `-min`). An input's setup and hold are single values found with an
+  ideal input transition, so a slow transition at the top lengthens the
+  block's first stage beyond what the models show.
+- The new `make signoff` recipe has run under `make -n` only; no full
+  sign-off has run through it yet.
 - The list of RVT views stands in seven scripts (`route_load.tcl` for the
   repair and final stages, B0's repair, the design figures, the hold
   classes, the skew trace, the hand-off sessions' shared procedures and
@@ -204,28 +207,25 @@ Open:
 
 `make handoff` builds, for each stepping, a hand-off folder from the
 final database, and `runs/handoff-manifest.txt` lists what is in it, as
-made from run 14 at `2743813`, with each file's size, SHA-256 and the
-checks it passed (integration notes, section 11). A chip team gets, for
-A0 and for B0:
+made from run 14's layout at `d6b661b`, with each file's size, SHA-256
+and the checks it passed, and no fault (integration notes, section 11).
+A chip team gets, for A0 and for B0:
 
 - the final database and the GDS, which sign-off passed (the SRAM macros
   are empty cells in the GDS, since the kit gives them as abstracts);
 - the abstract LEF, read back with the same pins as the database;
+- a late and an early Liberty model at SS and at FF, for setup and for
+  hold (`read_liberty -max` and `-min`), whose output tables give the
+  block's own arrival with the top's load added to its output net and
+  agree with the block's port timing within 0.66 ps;
 - the netlist without taps, fill and decap, and its SPEF, read back
   together with every constraint file;
 - six constraint files, one for each of the modes func and scan_shift
-  at SS, TT and FF, which source no file and name the register that
-  sign-off picks at that corner; the SS and FF files time every endpoint
-  as sign-off's own constraints do, the TT files were not timed;
+  at SS, TT and FF, which source no file, name the register that
+  sign-off picks at that corner, and time every endpoint as sign-off's
+  own constraints do;
 - from A0's run folder and the repository, the scan chain list (both
   steppings), the transcribed south pin order and B0's spare list.
-
-It does not get the Liberty timing models: at both corners of both
-steppings their clock-to-output at `xb_req` outputs is up to 2.40 ps
-(SS) and 2.85 ps (FF) early against the block's own timing, beyond the
-2.0 ps allowed, so they are not copied into the hand-off folder and
-`make handoff` fails (the manifest's eight faults). Port timing at the
-top has to come from the netlist, the SPEF and the constraint files.
 
 The block is flat, so no flat-timing script across levels is needed.
 
@@ -277,8 +277,8 @@ database (28 minutes in run 14), and then runs both steppings' sign-off
 commands side by side with 7 threads each, followed by the project's own
 scripts on each (`make b0-signoff-steps` for B0). Run 14's took 4 h 25
 min in all, alone on the machine, with a peak of 37.8 GiB in detailed
-routing. It fails if any step does, and runs outside CI. It is not a
-dry run under `make -n` (see Open).
+routing. It fails if any step does, and runs outside CI. Under `make -n`
+it lists its steps and runs none.
 
 Other targets:
 
@@ -288,16 +288,16 @@ Other targets:
 | `make bench-lanes8` | The same at LANES = 8 |
 | `make model` | Runs both Murphi models |
 | `make synth floorplan pdn gpl place cts grt route eco final` | The flow, one checkpoint a stage in `build/oilbird_rsv/`, `9_final.gds` last; `THREADS` (8) and `ROUTE_THREADS` (12) pin the thread counts |
-| `make handoff` | For each stepping, after `make signoff`: database, GDS, abstract LEF, Liberty at SS and FF (handed over only if it matches the block's port timing within 2.0 ps), netlist, SPEF, and one stand-alone SDC a mode and corner, timed against its source |
+| `make handoff` | For each stepping, after `make signoff`: database, GDS, abstract LEF, a late and an early Liberty model at SS and FF (handed over only if they match the block's port timing within 2.0 ps at 0 and 8 fF), netlist, SPEF, and one stand-alone SDC a mode and corner, timed against its source |
 | `make handoff-manifest RUN=NAME` | Writes `runs/handoff-manifest.txt`: each view's size, SHA-256 and passed checks |
-| `make handoff-sdc-refusal`, `make handoff-model-test` | The constraint and model checks on a copy with one budget or one arc moved, which each must refuse |
-| `make model-cause`, `make model-load-probe` | Analysis of the models' clock-to-output: A0's block and model at 0 and 4 fF on every output, split into driver and wire; and the path to one output (`PROBE_PORT`) with 0, 4 and 8 fF set on it |
+| `make handoff-sdc-refusal`, `make handoff-model-test` | The constraint and model checks on copies with one budget, one input arc, one late and one early output table moved, which each must refuse |
+| `make model-written-check`, `make model-load-probe` | The model check on `write_timing_model`'s own libraries; and the path to one output of A0 (`PROBE_PORT`) with 0, 4, 0 and 8 fF set on it, before and after the parasitics are read again |
 | `make stage-digests RUN=N` | Writes each stage output's SHA-256, with and without dates, to `runs/stage-digests-runN-{a0,b0}.txt`, for `scripts/compare_builds.py --against` |
 | `make skew-trace` | The gpu_clk skew figure's ends in two runs, with their clock paths cell by cell (`SKEW_BEFORE`, `SKEW_AFTER`) |
 | `make b0-final` | Stepping B0 from A0's final database, in `build/oilbird_rsv_b0/` |
 | `make b0-signoff` | B0's sign-off and the project's scripts on it |
 | `make b0-spare-list` | Writes `runs/b0-spare-cells.txt` from B0's database |
-| `make script-tests` | The spare count, the hold-buffer count's power table, the excerpt writer of the run records, the hand-off manifest, the build comparison and its digests, the model-cause table reader, the B0 splice check and the B0 rule-spacing check, each on a bad input |
+| `make script-tests` | The spare count, the hold-buffer count's power table, the excerpt writer of the run records, the hand-off manifest, the build comparison and its digests, the model table writer, the model check, the B0 splice check and the B0 rule-spacing check, each on a bad input |
 | `make scan-shift` | Shift simulation through all 17 chains (`SCAN_STAGE` picks the database) |
 | `make xprop` | Four-state reset check of the control outputs (Icarus) |
 | `make figures` | Utilization, SLVT and spare share, chains, clock skew and insertion (`STAGE`) |
