@@ -178,6 +178,12 @@ take without back-pressure in a slot that no read holds, and which frees
 that slot when the burst ends. With a tile read that needs one free slot
 (fault 15) a doubled burst finds staging full; with B0's two free slots
 the model finds no error (protocol model, sections 1, 4, 6 and 8).
+``make model`` with 4 threads found no error in 3,810,043 states for A0
+(117 s), 1,788,579 for B0 (60 s) and 2,024,652 for the pipeline model
+(101 s), and ``make model-faults`` caught every fault, fault 15 as
+``doubled burst with no free staging slot`` (``release-1.5/murphi.txt``).
+The crossbar's queue raised the message model's states from 2,705,467
+(A0) and 1,483,423 (B0).
 
 The specification gives the doubled burst only as the reason for the
 rule, so the model's reading of it is a decision of its own. The B0 RTL
@@ -201,14 +207,23 @@ stage.
 9 CI and release runs
 =====================
 
-Not yet run at the time of writing.
+``.ci/run`` ran once on a fresh clone of ``08b62bf``, the release
+candidate, with an empty HOME. All six steps passed in 28 min 51 s
+(05:16 to 05:45). ``make model-faults`` with 4 threads ran beside its
+first four minutes, and nothing else. Global placement took 20 min 49 s
+of it, while the function checks of both steppings ran beside it with 6
+threads, against 12 min 5 s in the idle dry run that the README cites,
+so CI misses its aim of 20 minutes.
+
+Both steppings' release runs then ran through ``make signoff
+SIGNOFF_ARGS=--release`` in run 14's build folder, which also ran the new
+recipe of section 6 in full for the first time.
 
 10 Not run
 ==========
 
 - No stage was rebuilt, so this release has no sign-off run of its own
   beyond the release runs of section 9. Run 14's sign-off figures stand.
-- The new ``make signoff`` recipe has been shown under ``make -n`` only.
 - The models were checked in OpenSTA only, through ``read_liberty -max``
   and ``-min``. No other timer read them.
 - An input's setup and hold are single values found with an ideal input

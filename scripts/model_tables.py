@@ -3,19 +3,13 @@
 # model_tables.py
 # Clock-to-output tables of the hand-off timing models
 # ======================================================================
-"""write_timing_model puts the top's load straight on each output's
-driver and keeps the block's own wire as the pin's capacitance, so its
-clock-to-output tables miss the wire's delay at the top's load, and it
-writes only the late arrival. This script lists the written model's
-table loads and output arcs for flow/model_tables.tcl, and then writes
-a late and an early library from the block's own timing at those loads.
-
-    model_tables.py arcs WRITTEN_LIB > ARCS
-    model_tables.py write WRITTEN_LIB TIMING --late LIB --early LIB
-
-Each output's capacitance becomes 0, so that a table's load index is
-the top's load alone, which the block's timing had added to its own
-net. Everything else is the written model's."""
+# write_timing_model keeps the block's own output net as each output
+# pin's capacitance and moves only the driver's delay with the top's load,
+# so its clock-to-output tables miss the delay of the wire behind the
+# driver, and it writes the late arrival only. The libraries written here
+# take every output table from the block's own timing at the table's
+# loads, and give each output a capacitance of 0, so that the load index
+# is the top's load alone.
 
 import argparse
 import re

@@ -196,6 +196,13 @@ Open:
   block's first stage beyond what the models show.
 - The new `make signoff` recipe has run under `make -n` only; no full
   sign-off has run through it yet.
+- The scan chain list has two writers: global placement writes it, and
+  the clock tree stage rewrites it in its order by clock arrival, so a
+  list read between the two stages is not the final one.
+- `make figures STAGE=6_cts` estimates clock wires with the figure
+  script's own setting, not the flow's M5 clock wire setting, so its
+  skew at that stage is a placement estimate only
+  (`runs/hold-recovery.rst`, section 3).
 - The list of RVT views stands in seven scripts (`route_load.tcl` for the
   repair and final stages, B0's repair, the design figures, the hold
   classes, the skew trace, the hand-off sessions' shared procedures and
@@ -247,10 +254,13 @@ stepping B0 on its patched copy, the flow through global placement with
 the floorplan, scan and bump-point checks, and `signoff run --early` on the
 placed database.
 
-CI aims at 20 minutes. `.ci/run` took 19 min 0 s on a fresh clone of
-`e95fee3` with an empty HOME, all six steps passing, while a sign-off run
-of 8 threads ran beside it (19 min 17 s for `83b87c5`). An earlier dry run, of `89feb57` on an idle
-machine, took 16 min 10 s: synthesis, floorplan and grid took 2:42,
+CI aims at 20 minutes and now misses it. `.ci/run` took 28 min 51 s on a
+fresh clone of `08b62bf` (release 1.5's candidate) with an empty HOME,
+all six steps passing, with only a four-thread model run beside its first
+four minutes; global placement took 20 min 49 s of it (12 min 5 s in the
+dry run below). It took 19 min 0 s on a fresh clone of `e95fee3`, with
+a sign-off run of 8 threads beside it. An earlier dry run, of `89feb57` on an idle machine,
+took 16 min 10 s: synthesis, floorplan and grid took 2:42,
 global placement 12:05 and the early check 1:22, while the function
 checks of both steppings ran beside them one after the other, because
 placement ran 2.5 times slower with more threads than cores. An earlier
