@@ -25,6 +25,12 @@ targets of sections 2 to 5 ran after it in the same build folder, ``make
 model`` and ``make model-faults`` with 4 threads, and ``.ci/run`` and the
 release runs as section 9 says.
 
+After ``d6b661b`` the flow's files changed only in ways that no view of
+the hand-off depends on: ``make model-load-probe`` calls its own script
+(it ran the model check's script before), ``make handoff-manifest``
+quotes its run name, and ``scripts/model_tables.py`` states its reason
+in a comment in place of a docstring.
+
 2 The model check's output load
 ===============================
 
@@ -164,8 +170,8 @@ the two targets of one sub-make with two jobs. Under ``make -n`` the
 sub-makes list their commands and nothing is written.
 ``release-1.5/make_n_signoff.txt`` shows ``make -n signoff
 SIGNOFF_ARGS=--record`` on an empty build folder: it printed 284 lines,
-left the folder empty and ``runs/signoff.csv`` unchanged. The new recipe
-has not yet run a full sign-off.
+left the folder empty and ``runs/signoff.csv`` unchanged. The recipe then
+ran in full for the release runs of section 9.
 
 7 The two-free-slot rule
 ========================
@@ -216,8 +222,28 @@ threads, against 12 min 5 s in the idle dry run that the README cites,
 so CI misses its aim of 20 minutes.
 
 Both steppings' release runs then ran through ``make signoff
-SIGNOFF_ARGS=--release`` in run 14's build folder, which also ran the new
-recipe of section 6 in full for the first time.
+SIGNOFF_ARGS=--release`` at ``917175f`` in run 14's build folder, alone
+on the machine, which also ran the new recipe of section 6 in full for
+the first time. It rebuilt no stage and passed every step in 1 h 10 min
+(05:48 to 06:58), with both sign-offs side by side at 7 threads each
+(``release-1.5/release_a0.txt``, ``release_b0.txt``).
+
+=============================  ======================  ======================
+Step                           A0                      B0
+=============================  ======================  ======================
+Release run (``--release``)    SIGNOFF PASS, 29        SIGNOFF PASS, 30
+                               passed                  passed
+Record check                   19 of 19                19 of 19
+Scan shift                     17 of 17 chains         17 of 17 chains
+Four-state reset check         pass                    pass
+Design figures                 24 of 24                17 of 17
+Spare count                    does not apply          pass
+=============================  ======================  ======================
+
+The sign-off figures equal run 14's (setup +28.963 ps and hold +3.313 ps
+for A0, +28.959 ps and +2.927 ps for B0). These runs wrote their results
+into the sign-off folders that ``make handoff`` reads, so a later ``make
+handoff`` redoes the constraint files' sessions by date.
 
 10 Not run
 ==========

@@ -23,9 +23,9 @@ block's own port timing, a late and an early library a corner, and adds
 the crossbar to the message model. Nothing that builds the layout
 changed: its views were made from run 14's build folder, whose stage
 outputs still have run 14's SHA-256. The sign-off command gives SIGNOFF
-PASS on both steppings of run 14 in their sign-off and release runs, and
-the project's own design figures pass on both, so both steppings are
-signed off. The figures below are run 14's, which equal run 13's.
+PASS on both steppings of run 14 in their sign-off runs and in release
+1.5's release runs, and the project's own design figures pass on both,
+so both steppings are signed off. The figures below are run 14's, which equal run 13's.
 
 ## Targets and results
 
@@ -69,7 +69,8 @@ run.
 | Clock tree | clock-pin slew at most 60 ps at TT, port registers in the skew window | slew 44.9 ps at TT, port registers within 23.2 ps at SS | slew 44.9 ps at TT, port registers within 23.3 ps at SS |
 | Clock skew (own script) | at most 47 ps, south port registers 30 ps | gpu_clk 46.3 ps, south 26.1 ps, ref_clk 16.3 ps (run 11: gpu_clk 48.5 ps, missed) | gpu_clk 46.3 ps, south 25.8 ps, ref_clk 16.3 ps |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 passed | SIGNOFF PASS: 29 passed |
-| Release run (`--release`) | SIGNOFF PASS | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 30 passed |
+| Release run (`--release`) | SIGNOFF PASS | SIGNOFF PASS: 29 passed (release 1.5, as run 14) | SIGNOFF PASS: 30 passed (release 1.5, as run 14) |
+| Hand-off timing models (own check) | within 2.0 ps of the block's port timing | late and early libraries within 0.66 ps at SS and 0.35 ps at FF, at 0 and 8 fF (release 1.5) | within 0.66 ps at SS and 0.35 ps at FF (release 1.5) |
 
 ## Status
 
@@ -141,7 +142,11 @@ Both steppings are signed off (run 14, as run 13). Closed at this commit:
   `runs/release-1.5.rst`, section 3).
 - `make -n signoff` lists the steps and runs none: on an empty build
   folder with `SIGNOFF_ARGS=--record` it left the folder empty and
-  `runs/signoff.csv` unchanged.
+  `runs/signoff.csv` unchanged. Run in full as `make signoff
+  SIGNOFF_ARGS=--release` at `917175f` on run 14's layout, it rebuilt no
+  stage and passed every step in 1 h 10 min: both release runs give
+  SIGNOFF PASS (29 and 30 passed, record 19 of 19 each), and scan shift,
+  the reset check, the design figures and B0's spare count pass.
 - Run 14, from a fresh clone of `2743813` with an empty build folder:
   one `make signoff SIGNOFF_ARGS=--record` took 4 h 25 min alone on the
   machine and passed every step, and its final databases of both
@@ -194,8 +199,6 @@ Open:
   `-min`). An input's setup and hold are single values found with an
   ideal input transition, so a slow transition at the top lengthens the
   block's first stage beyond what the models show.
-- The new `make signoff` recipe has run under `make -n` only; no full
-  sign-off has run through it yet.
 - The scan chain list has two writers: global placement writes it, and
   the clock tree stage rewrites it in its order by clock arrival, so a
   list read between the two stages is not the final one.
