@@ -20,3 +20,13 @@ proc with_rvt_twins {files} {
     }
     return $views
 }
+
+# The timer keeps each driver's reduced net from its first delay
+# calculation, port load included, and set_load does not renew it.
+# Reading the parasitics again does, so a block's parasitics are named.
+proc set_port_load {load ports spef} {
+    set_load $load $ports
+    if {$spef ne ""} {
+        read_spef $spef
+    }
+}

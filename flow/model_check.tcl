@@ -146,30 +146,30 @@ if {![llength $loads]} {
     utl::error FLW 225 "MODEL_CHECK_LOADS is empty"
 }
 
+# A block port that reaches no cell reads as 0 ps of slack
+set unconnected {}
+if {$side eq "block"} {
+    foreach port $ports {
+        set name [get_full_name $port]
+        set net [[[ord::get_db_block] findBTerm $name] getNet]
+        if {$net eq "NULL" || [$net getITermCount] == 0} {
+            dict set unconnected $name 1
+        }
+    }
+}
+
+set spef [expr {$side eq "block" ? "$base.spef" : ""}]
 set stream [open $table w]
 puts $stream "# Written by flow/model_check.tcl, $side side, $corner corner"
 puts $stream [join {port direction kind edge load value} \t]
 foreach load $loads {
-    set_load $load $outputs
-
-    # The block's driver keeps the reduced net of the first delay
-    # calculation, port load included, and set_load does not renew it.
-    # Reading the parasitics again does.
-    if {$side eq "block"} {
-        read_spef $base.spef
-    }
+    set_port_load $load $outputs $spef
 
     foreach port $ports {
         set name [get_full_name $port]
         set direction [get_property $port direction]
         set kinds [expr {$direction eq "input" ? {setup max hold min} : {late max early min}}]
-
-        # A block port that reaches no cell reads as 0 ps of slack
-        set connected 1
-        if {$side eq "block"} {
-            set net [[[ord::get_db_block] findBTerm $name] getNet]
-            set connected [expr {$net ne "NULL" && [$net getITermCount] > 0}]
-        }
+        set connected [expr {![dict exists $unconnected $name]}]
         foreach {kind bound} $kinds {
             foreach edge {rise fall} {
                 set value none

@@ -82,12 +82,7 @@ set stream [open $table w]
 puts $stream "# Written by flow/model_tables.tcl from $base.odb, $corner corner, times in ps, loads in fF"
 puts $stream [join {port clock load edge late early late_slew early_slew} \t]
 foreach load $loads {
-    set_load $load $ports
-
-    # The driver keeps the reduced net of the first delay calculation,
-    # port load included, and set_load does not renew it. Reading the
-    # parasitics again does.
-    read_spef $base.spef
+    set_port_load $load $ports $base.spef
 
     foreach port $ports {
         set name [get_full_name $port]
