@@ -138,17 +138,19 @@ Reset          Assertion and release                        Effect
 3.2 Order
 ---------
 
-No order between the two resets is required, and either may be applied
-alone at any time. The crossbar stop and the AXI port are reset with
-``gpu_rst_n``, and the command source waits for ``cmd_ready`` after it, as
-section 9 requires. The other rules for the chip are listed below.
+After power-up no order between the two resets is required, and either may
+be applied alone at any time. The crossbar stop and the AXI port are reset
+with ``gpu_rst_n``, and the command source waits for ``cmd_ready`` after it,
+as section 9 requires. The other rules for the chip are listed below.
 
 * Each clock must run while its reset is released, because the release
   passes through the synchronizer on clock edges. ref_clk must also run
   while ``ref_rst_n`` is asserted, or the count is not cleared.
-* While the ref_clk domain is in reset, a fence record carries the last
-  count captured before it. After a gpu_clk reset, fences read 0 until the
-  capture first takes the count.
+* At power-up ``gpu_rst_n`` must stay low until ref_clk has made three
+  rising edges with ``ref_rst_n`` asserted, or fences may carry an undefined
+  timestamp (*Oilbird-RSV interface*, section 6.2).
+* The timestamp that a fence carries in and after each reset is given in
+  *Oilbird-RSV interface*, sections 6.1 and 6.2.
 * In scan shift, ``test_mode`` bypasses the synchronizers, so both resets
   must be held high for the whole shift.
 
@@ -449,9 +451,11 @@ A burst is 1 to 16 beats long, starts 32-byte aligned and does not
 cross a 4 KB boundary. W beats follow the order of their AW requests,
 and an AW request may lead its W beats or follow them. Up to 64 IDs can be
 outstanding, each held by one tile or by the bitmap and fence writes of
-one pass. In stepping A0 ``axi_bresp`` is not used, and a B response on an ID
-with no outstanding burst is ignored. The writes of a tile and the ordering
-of fences are given in *Oilbird-RSV interface*, sections 4 and 5.
+one pass. In stepping A0 ``axi_bresp`` is not used. A B response on an ID
+with no outstanding burst must not be sent, and the block ignores it only
+while no AW request of that ID waits in the block or for its response. The
+writes of a tile and the ordering of fences are given in *Oilbird-RSV
+interface*, sections 4 and 5.
 
 9 Requirements from the design review
 =====================================
@@ -513,9 +517,10 @@ surface                         its setup is complete           pass has the sam
 ``axi_bresp``                   Registered, not used            Bit 1 (SLVERR or DECERR) on a payload,
                                                                 descriptor or bitmap write sets the pass's
                                                                 write error flag
-B response on an ID with no     Ignored                         Must not be sent. The counts ignore it, but
-outstanding burst                                               with SLVERR or DECERR it may set the flag of
-                                                                the pass slot that last held the ID.
+B response on an ID with no     Must not be sent. Ignored only  As in A0, and with SLVERR or DECERR it may
+outstanding burst               while no AW request of that ID  set the flag of the pass slot that last held
+                                waits in the block or for its   the ID
+                                response
 ==============================  ==============================  ==============================================
 
 10.2 Fence record

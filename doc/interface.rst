@@ -27,7 +27,7 @@ Port               Dir  Width  Description
 =================  ===  =====  ==============================================
 ``gpu_clk``        in   1      Main clock, 943 ps
 ``gpu_rst_n``      in   1      Reset of the gpu_clk domain
-``ref_clk``        in   1      Timestamp clock, 19.2 MHz, asynchronous
+``ref_clk``        in   1      Timestamp clock, up to 19.2 MHz, asynchronous
 ``ref_rst_n``      in   1      Reset of the ref_clk domain
 =================  ===  =====  ==============================================
 
@@ -341,8 +341,10 @@ AW issue and B response on one ID in one   They cancel; the ID's count of
 cycle                                      outstanding bursts is unchanged.
 B responses on one ID in successive        Each is counted, one a cycle.
 cycles
-B response on an ID with no outstanding    Ignored.
-burst
+B response on an ID with no outstanding    Must not be sent (AXI4). It is
+burst                                      ignored only while no AW request of
+                                           that ID waits in the block or for
+                                           its response.
 Third pass setup                           Waits, with cmd_ready low, until
                                            the older slot frees.
 Tiles of two passes                        The older pass is served first;
@@ -350,6 +352,9 @@ Tiles of two passes                        The older pass is served first;
                                            round-robin.
 Two passes completing                      In pass order: the younger
                                            completes only once it is the older.
+Completing pass and tiles waiting for an   Either may take a freed ID first.
+ID                                         The write-out waits while the pool
+                                           is empty.
 Order of payload writes between tiles      Free, apart from the fence, which
                                            follows every write of its pass.
 =========================================  ====================================
@@ -364,11 +369,11 @@ counts are given in *Oilbird-RSV specification*, section 6.1.
 
 A pass completes when it is the older open pass, its PASS_END has been
 accepted, every list has passed its end marker, and every one of its tiles
-has retired and had its bitmap bit written. The bitmap write-out then
-starts. The fence's AW request leaves within 6 cycles of the handshake
-of the bitmap's last B response, provided no other AW request is waiting
-and ``axi_awready`` is 1. Its W beat also leaves within those 6 cycles
-when no other W beat is waiting and both ``axi_awready`` and
+has retired and had its bitmap bit written. The bitmap write-out then starts
+once an ID is free. The fence's AW request leaves within 6 cycles of the
+handshake of the bitmap's last B response, provided no other AW request is
+waiting and ``axi_awready`` is 1. Its W beat also leaves within those 6
+cycles when no other W beat is waiting and both ``axi_awready`` and
 ``axi_wready`` are 1. A pass with no tiles still writes its bitmap (all
 zeros) and its fence.
 
@@ -400,18 +405,26 @@ known whenever its valid is 1.
 A reset of ref_clk alone restarts the timestamp count at zero and leaves the
 rest of the unit running. The counter's reset is timed through two ref_clk
 flops, so the count may advance at the first two ref_clk edges after
-``ref_rst_n`` falls, and it is then 0 until the reset ends. Counting
-the rising edges of ``ref_clk`` at which ``ref_rst_n`` is sampled high, the
-count becomes 1 at the sixth such edge and increases by one at every later
-edge. A fence formed during the reset carries the last count captured before
-it. The count first read after the reset is a count reached since, starting
-from 0.
+``ref_rst_n`` falls, however short the reset, and it is then 0 until it
+restarts. Counting the rising edges of ``ref_clk`` at which ``ref_rst_n`` is
+sampled high, the count becomes 1 at the sixth such edge and increases by
+one at every later edge. A fence formed during the reset, or after it until
+the count restarts, carries the last count captured before the reset. The
+count first read after the reset is a count reached since, starting from 0.
 
 The timestamp of a fence record is a count that the counter held at some
 time between the handshake of the last B response of the pass's tile writes
 (or the pass's PASS_END, for a pass with no tiles) and the handshake of the
 fence's W beat. The capture in gpu_clk lags the counter by at most four
-gpu_clk cycles, which the bench must allow at both ends of that window.
+gpu_clk cycles, so a count held up to four gpu_clk cycles before the window
+opens is also correct.
+
+At power-up, ``gpu_rst_n`` must stay low until ``ref_clk`` has made three
+rising edges since ``ref_rst_n`` was asserted. Otherwise a fence formed
+before the count first restarts carries an undefined timestamp. Note that a
+simulation which starts with ``ref_rst_n`` already low has no falling edge
+to clear the synchronizer, which then clears only at the first ref_clk
+edge, so there the rule needs four edges.
 
 6.3 First cycle after a reset
 -----------------------------

@@ -81,7 +81,12 @@ Command decoder     Pin register with skid, so ``cmd_ready`` comes from a
                     register. Decode is registered before the list write.
 Tile lists          The SRAM wrapper registers the request, and read data
                     appear two cycles later. The head entry is prefetched
-                    into a register. A write goes first on a conflict.
+                    into a register. A write goes first on a conflict. A
+                    TILE or PASS_END accepted at edge n is at the head of an
+                    empty list from edge n + 2. The entry behind a head
+                    takes its place at the edge at which the head leaves,
+                    unless the list's SRAM reads have waited behind its
+                    writes.
 Store scheduler     Requests are gated by the head's issue enable before
                     the round-robin. The pick is registered and enters a
                     two-entry ``xb_req`` output queue. The read-tag queue
@@ -135,9 +140,9 @@ project keeps its own behavioural models of both macros under ``tb/models``.
 -----------------------------------
 
 The parameter LANES sets the pixels per cycle through the lanes, the CRC and
-the compressor. Values 4 to 8 are accepted and 8 is planned. The ingress,
-staging and AXI widths do not change with it. A tile takes 256/LANES cycles
-in the lanes (32 cycles at eight lanes, 64 at four).
+the compressor. LANES is 4 or 8 (section 8), and the design is built with 4.
+The ingress, staging and AXI widths do not change with it. A tile takes
+256/LANES cycles in the lanes (32 cycles at eight lanes, 64 at four).
 
 The W channel carries one 256-bit beat a cycle. A tile needs its payload
 (2 to 32 beats) and one descriptor beat, so at eight lanes a tile of up to
@@ -145,9 +150,10 @@ The W channel carries one 256-bit beat a cycle. A tile needs its payload
 
 Each pass also costs the bitmap write-out and the fence. The 128 bitmap
 beats are read from one single-port macro at two 128-bit rows per beat, so
-the read-out takes 256 cycles and holds W for up to 256 cycles. The
-bitmap is then cleared in 256 more cycles on the same port. The clear does
-not use W, but the pass slot frees only after it. For a pass of P tiles
+the read-out takes 256 cycles and holds W for up to 256 cycles. The bitmap
+is then cleared in 256 more cycles on the same port, beside the bitmap's and
+the fence's writes. The clear does not use W, and the pass slot frees once
+both the clear and the fence's response are done. For a pass of P tiles
 whose mean W beats per tile (payload and descriptor) is B, the mean cycles
 per tile is therefore about the larger of 256/LANES and B + 257/P.
 
@@ -162,8 +168,8 @@ to 1.0.
 
 A third pass setup waits until the older slot frees, which takes at least
 512 cycles (read-out and clear) after the older pass's last tile response,
-plus the bitmap and fence response latencies. The lists (512 entries in
-all) keep the lanes busy with the younger pass's tiles in that time.
+or until the fence's response where that comes later. The lists (512 entries
+in all) keep the lanes busy with the younger pass's tiles in that time.
 
 2 Clocks, resets and modes
 ==========================
@@ -688,9 +694,9 @@ from edge n + 2. Counting the handshake of the pass's last bitmap
 response as edge 0, the record takes the flag at edge 4 at the earliest,
 and every other write of the pass has had its response before edge 0
 (*Oilbird-RSV interface*, section 5.1), so every response of the pass
-counts. A response on an ID with no outstanding burst is still ignored by
-the counts, but its slot is read from a table that only the ID's owner
-keeps valid, so with SLVERR or DECERR it may set either slot's flag.
+counts. A response on an ID with no outstanding burst acts on the counts as
+in A0, and its slot is read from a table that only the ID's owner keeps
+valid, so with SLVERR or DECERR it may set either slot's flag.
 
 6.3 Changed logic
 -----------------

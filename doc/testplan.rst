@@ -194,12 +194,14 @@ shift and the four-state check after reset are separate scripts.
 4 Sustained workload
 ====================
 
-The workload sends four passes of 256, 320, 192 and 256 tiles (1,024 in
-all) over the eight cores, each pass sent right after the previous PASS_END,
-so that three pass boundaries, with their bitmap write-outs and held third
-setups, fall inside the measurement. Every ready is high, the crossbar
-answers 8 cycles after a request with no gaps, and B responses come 4 to 24
-cycles after a burst.
+The workload sends four passes of 256, 320, 192 and 256 tiles (1,024 in all)
+over the eight cores, each pass sent right after the previous PASS_END, so
+that three pass boundaries, with their bitmap write-outs and held third
+setups, fall inside the measurement. With seed 1 the passes have surface IDs
+12, 0, 9 and 0, so no two consecutive passes share one and stepping B0 holds
+no pass at those boundaries. Every ready is high, the crossbar answers 8
+cycles after a request with no gaps, and B responses come 4 to 24 cycles
+after a burst.
 
 The content mix by tile is given below. Field widths are drawn per block
 and channel.

@@ -15,7 +15,9 @@ at SS, 0.63 V, 100 C.
 The picture is `make picture-final`'s 64-colour copy of run 13's final
 layout of stepping A0.
 
-This commit is release 1.5 (`runs/release-1.5.rst`). It follows release
+Release 1.5 is commit `a513401` (`runs/release-1.5.rst`). The commits
+after it tidy the hand-off model scripts and correct the documents, and
+change no result or figure. Release 1.5 follows release
 1.4 (`be61fa0`, run 14), release 1.3 (`eba5df9`, run 13), release 1.2
 (`d5dde8e`, run 11), release 1.1 (run 10) and release 1.0 (run 9,
 `eedd4ca`). Release 1.5 hands over Liberty timing models that match the
@@ -76,7 +78,10 @@ run.
 
 Both steppings are signed off (run 14, as run 13). Closed at this commit:
 - Specification, interface, unit interfaces, test plan, protocol model,
-  design review table and integration notes (`doc/`).
+  design review table and integration notes (`doc/`). The integration
+  notes, section 3.2, hold `gpu_rst_n` low at power-up until ref_clk has
+  made three edges in its own reset, without which a fence may carry an
+  undefined timestamp.
 - Murphi models of the write, response, bitmap and fence protocol
   (`make model`, outside CI), each invariant seen to fail on a broken
   rule; the B0 model is taken from the patched tree.
