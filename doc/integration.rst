@@ -146,9 +146,8 @@ as section 9 requires. The other rules for the chip are listed below.
 * Each clock must run while its reset is released, because the release
   passes through the synchronizer on clock edges. ref_clk must also run
   while ``ref_rst_n`` is asserted, or the count is not cleared.
-* At power-up ``gpu_rst_n`` must stay low until ref_clk has made three
-  rising edges with ``ref_rst_n`` asserted, or fences may carry an undefined
-  timestamp (*Oilbird-RSV interface*, section 6.2).
+* At power-up ``gpu_rst_n`` must stay low for the ref_clk edges that
+  *Oilbird-RSV interface*, section 6.2, gives.
 * The timestamp that a fence carries in and after each reset is given in
   *Oilbird-RSV interface*, sections 6.1 and 6.2.
 * In scan shift, ``test_mode`` bypasses the synchronizers, so both resets
@@ -451,11 +450,9 @@ A burst is 1 to 16 beats long, starts 32-byte aligned and does not
 cross a 4 KB boundary. W beats follow the order of their AW requests,
 and an AW request may lead its W beats or follow them. Up to 64 IDs can be
 outstanding, each held by one tile or by the bitmap and fence writes of
-one pass. In stepping A0 ``axi_bresp`` is not used. A B response on an ID
-with no outstanding burst must not be sent, and the block ignores it only
-while no AW request of that ID waits in the block or for its response. The
-writes of a tile and the ordering of fences are given in *Oilbird-RSV
-interface*, sections 4 and 5.
+one pass. In stepping A0 ``axi_bresp`` is not used. The writes of a tile,
+the ordering of fences and the B responses that must not be sent are given
+in *Oilbird-RSV interface*, sections 4 and 5.
 
 9 Requirements from the design review
 =====================================
@@ -517,10 +514,9 @@ surface                         its setup is complete           pass has the sam
 ``axi_bresp``                   Registered, not used            Bit 1 (SLVERR or DECERR) on a payload,
                                                                 descriptor or bitmap write sets the pass's
                                                                 write error flag
-B response on an ID with no     Must not be sent. Ignored only  As in A0, and with SLVERR or DECERR it may
-outstanding burst               while no AW request of that ID  set the flag of the pass slot that last held
-                                waits in the block or for its   the ID
-                                response
+B response on an ID with no     Must not be sent                As in A0, and with SLVERR or DECERR it may
+outstanding burst               (*Oilbird-RSV interface*,       set the flag of the pass slot that last held
+                                section 5)                      the ID
 ==============================  ==============================  ==============================================
 
 10.2 Fence record

@@ -78,10 +78,9 @@ run.
 
 Both steppings are signed off (run 14, as run 13). Closed at this commit:
 - Specification, interface, unit interfaces, test plan, protocol model,
-  design review table and integration notes (`doc/`). The integration
-  notes, section 3.2, hold `gpu_rst_n` low at power-up until ref_clk has
-  made three edges in its own reset, without which a fence may carry an
-  undefined timestamp.
+  design review table and integration notes (`doc/`). At power-up
+  `gpu_rst_n` must be held low until the ref_clk domain's reset has acted,
+  as the integration notes, section 3.2, require.
 - Murphi models of the write, response, bitmap and fence protocol
   (`make model`, outside CI), each invariant seen to fail on a broken
   rule; the B0 model is taken from the patched tree.
