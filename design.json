@@ -73,7 +73,7 @@
       "+test=gpu_reset",
       "+test=ref_reset",
       "+test=responses",
-      "+test=passes",
+      "+test=passes +verilator+rand+reset+2 +verilator+seed+1",
       "+test=pass_end",
       "+test=bank_conflict"
     ],

@@ -54,6 +54,17 @@ tile it belongs to. No output is
 judged until the first reset has been asserted for eight gpu_clk edges,
 because gate-level runs start from random state.
 
+The run ``passes`` also starts the RTL from random state: its plusargs
+``+verilator+rand+reset+2 +verilator+seed+1`` make Verilator give every
+variable that has no initial value, in the design and in the bench, a
+value drawn from seed 1 instead of 0. A register that the reset leaves
+alone then starts as it may in silicon. In ``make bench`` and in
+sign-off's bench and coverage checks the other runs start from zeros.
+Sign-off's mutants check puts ``+verilator+rand+reset+1`` (all ones)
+before a run's plusargs, so it too starts ``passes`` from seed 1 and the
+other runs from all ones. Its gate-level check puts its own start (three
+random seeds and all ones) after them, so that start holds for every run.
+
 2 Checks
 ========
 
@@ -156,10 +167,11 @@ Run                           Drives                                            
                               ID at a time. 20% SLVERR and DECERR. AW stalls of
                               up to 40 cycles with a due response sent in the
                               cycle the stalled AW on its ID is taken
-``+test=passes``              A pass without core 3, then one with it, an empty   R2, R5 (A0), R10
-                              pass and a one-core pass behind a held third
-                              setup. Two passes whose last two tiles share row
-                              0 and retire on back-to-back responses, then two
+``+test=passes``              From random state (section 1). A pass without       R2, R5 (A0), R10
+``+verilator+rand+reset+2``   core 3, then one with it, an empty pass and a
+``+verilator+seed+1``         one-core pass behind a held third setup. Two
+                              passes whose last two tiles share row 0 and
+                              retire on back-to-back responses, then two
                               passes that reuse the slots
 ``+test=pass_end``            Two pairs of passes of flat tiles with every
                               response held at first. The older pass completes
@@ -186,6 +198,17 @@ fence formed during a ref_clk reset. The run ``raw_stall`` requires at most
 1.05 x max(33, 256/LANES) cycles a raw tile with ready high, which a master
 that loses a cycle per W beat (R1) or a packer that wins bank conflicts (R3)
 misses.
+
+The bitmap check of the run ``passes`` also covers the bitmap clear after
+power-up. The empty third pass reads out the slot of the first pass
+after the first clear since power-up, so a clear that starts from a
+row other than 0 leaves bits of the first pass in rows below its start,
+and the read-out shows them. With the reset of the clear's row counter
+removed from ``write_tracker``, the run fails at beat 0 (rows 0 and 1)
+of the empty pass's bitmap with Verilator seeds 1 to 12. Every run passes
+with that fault from zeros, where the counter starts at 0, and from all
+ones, where the clear runs before the reset has acted and the counter
+wraps to 0.
 
 Review case R9 is a placement case and is covered by the floorplan check,
 not by the bench. The B0 cases of R5 and R6 are in section 7. Scan
@@ -228,22 +251,24 @@ which the sign-off bench never does.
 =========
 
 The runs below were made with ``make bench`` (LANES = 4, the design's
-value). Times are wall-clock seconds for one run on the project machine;
-n/t marks a run that was not timed alone.
+value) at the commit that starts the run ``passes`` from random state.
+Times are wall-clock seconds for one run on the project machine.
 
 ================================  ======  ======  ========================================
 Run                               Result  Time    Figures and notes
 ================================  ======  ======  ========================================
-``+test=workload``                Pass    2.10 s  tile_cycles 64.02, ratio 1.000
-``+test=backpressure +seed=1``    Pass    0.38 s
-``+test=backpressure +seed=2``    Pass    0.24 s
-``+test=raw_stall``               Pass    0.33 s  raw_tile_cycles 64.00
-``+test=gpu_reset``               Pass    0.36 s  cmd_ready rises 259 cycles after reset
-``+test=ref_reset``               Pass    0.38 s  Three fences carry a held count
-``+test=responses``               Pass    0.66 s  64 IDs, 4 same-cycle issue and response
-``+test=passes``                  Pass    0.51 s  Two back-to-back retirements in row 0
-``+test=pass_end``                Pass    0.40 s  Both pass-end waits reached
-``+test=bank_conflict``           Pass    n/t     Ingress held through 28 W beats in a row
+``+test=workload``                Pass    0.82 s  tile_cycles 64.02, ratio 1.000
+``+test=backpressure +seed=1``    Pass    0.13 s
+``+test=backpressure +seed=2``    Pass    0.10 s
+``+test=raw_stall``               Pass    0.15 s  raw_tile_cycles 64.00
+``+test=gpu_reset``               Pass    0.14 s  cmd_ready rises 259 cycles after reset
+``+test=ref_reset``               Pass    0.13 s  Three fences carry a held count
+``+test=responses``               Pass    0.17 s  64 IDs, 6 same-cycle issue and response
+``+test=passes``                  Pass    0.20 s  From random state, seed 1. Two
+``+verilator+rand+reset+2``                       back-to-back retirements in row 0
+``+verilator+seed+1``
+``+test=pass_end``                Pass    0.11 s  Both pass-end waits reached
+``+test=bank_conflict``           Pass    0.25 s  Ingress held through 30 W beats in a row
 ================================  ======  ======  ========================================
 
 ``make bench-lanes8`` builds the same bench with LANES = 8 and passes all
@@ -368,7 +393,9 @@ edges before the reset's first edge).
 
 The runs below were made by ``signoff run`` with the groups lock, design,
 bench, coverage and mutants on the copy that ``make b0-tree`` builds
-(LANES = 4). All twelve runs passed.
+(LANES = 4). All twelve runs passed. They passed again, with the coverage
+and mutant figures below, at the commit that starts the run ``passes``
+from random state.
 
 ================================  ======  ==========================================
 Run                               Result  Figures and notes
@@ -382,7 +409,9 @@ Run                               Result  Figures and notes
 ``+test=ref_reset``               Pass    Passes 2 and 3 share surface 15, so
                                           pass 3 is held
 ``+test=responses``               Pass    Random SLVERR and DECERR set the flags
-``+test=passes``                  Pass
+``+test=passes``                  Pass    From random state, seed 1
+``+verilator+rand+reset+2``
+``+verilator+seed+1``
 ``+test=pass_end``                Pass
 ``+test=bank_conflict``           Pass
 ``+test=issue_rule``              Pass    13 reads, then 14. First held request at

@@ -7,7 +7,7 @@
 +++ b/design.json
 @@ -75,7 +75,9 @@
        "+test=responses",
-       "+test=passes",
+       "+test=passes +verilator+rand+reset+2 +verilator+seed+1",
        "+test=pass_end",
 -      "+test=bank_conflict"
 +      "+test=bank_conflict",

@@ -17,7 +17,8 @@ layout of stepping A0.
 
 Release 1.5 is commit `a513401` (`runs/release-1.5.rst`). The commits
 after it tidy the hand-off model scripts and correct the documents, and
-change no result or figure. Release 1.5 follows release
+change no result or figure, apart from the bench run `passes`, which now
+starts from random state (see Status). Release 1.5 follows release
 1.4 (`be61fa0`, run 14), release 1.3 (`eba5df9`, run 13), release 1.2
 (`d5dde8e`, run 11), release 1.1 (run 10) and release 1.0 (run 9,
 `eedd4ca`). Release 1.5 hands over Liberty timing models that match the
@@ -91,7 +92,18 @@ Both steppings are signed off (run 14, as run 13). Closed at this commit:
   times both. LANES = 4, with LANES = 8 also passing the bench.
 - Top-level testbench of ten runs, under the sign-off command's lock
   check: 100% of lines and branches, mutants
-  26 of 30 and 18 of 20 in control logic.
+  26 of 30 and 18 of 20 in control logic. The run `passes` starts the
+  RTL from Verilator's random state with seed 1 (test plan, section 1),
+  so that a register without its reset can show at the ports: with the
+  reset of the bitmap clear's row counter removed, that run fails on the
+  empty pass's bitmap, while every run from zeros passes. Run 14 and the
+  releases made their bench, coverage and mutant figures with that run
+  starting from zeros; CI's function checks at the commit that changed
+  it give the same figures on both steppings (100% and 100%, 26 of 30
+  and 18 of 20), and sign-off's gate-level check passed every run from
+  all four starts on the synthesized netlist, rebuilt with run 14's
+  SHA-256. The final netlist was not simulated, and no sign-off run or
+  layout was made at that commit.
 - The flow from synthesis to GDS with a repair stage of flavour swaps on
   the routed database, the B0 metal-only stage from spare and tie cells,
   and the hand-off views of both steppings (`make handoff`).
@@ -210,6 +222,13 @@ Open:
   script's own setting, not the flow's M5 clock wire setting, so its
   skew at that stage is a placement estimate only
   (`runs/hold-recovery.rst`, section 3).
+- Only the bench run `passes` starts the RTL from random state, from one
+  seed, and the values it draws are Verilator's (5.046 here), so a lost
+  reset that only another run or another start would show is not caught
+  at RTL. The bitmap clear's row counter without its reset is caught
+  with seeds 1 to 12, but a start at or below the first pass's lowest
+  bitmap row would hide it, and all ones hides it because the clear then
+  runs before the reset acts.
 - The list of RVT views stands in seven scripts (`route_load.tcl` for the
   repair and final stages, B0's repair, the design figures, the hold
   classes, the skew trace, the hand-off sessions' shared procedures and
