@@ -264,8 +264,8 @@ Run                               Result  Time    Figures and notes
 ``+test=gpu_reset``               Pass    0.14 s  cmd_ready rises 259 cycles after reset
 ``+test=ref_reset``               Pass    0.13 s  Three fences carry a held count
 ``+test=responses``               Pass    0.17 s  64 IDs, 6 same-cycle issue and response
-``+test=passes``                  Pass    0.20 s  From random state, seed 1. Two
-``+verilator+rand+reset+2``                       back-to-back retirements in row 0
+``+test=passes``                  Pass    0.20 s  Two back-to-back retirements in row 0
+``+verilator+rand+reset+2``
 ``+verilator+seed+1``
 ``+test=pass_end``                Pass    0.11 s  Both pass-end waits reached
 ``+test=bank_conflict``           Pass    0.25 s  Ingress held through 30 W beats in a row
@@ -409,7 +409,7 @@ Run                               Result  Figures and notes
 ``+test=ref_reset``               Pass    Passes 2 and 3 share surface 15, so
                                           pass 3 is held
 ``+test=responses``               Pass    Random SLVERR and DECERR set the flags
-``+test=passes``                  Pass    From random state, seed 1
+``+test=passes``                  Pass
 ``+verilator+rand+reset+2``
 ``+verilator+seed+1``
 ``+test=pass_end``                Pass

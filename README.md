@@ -93,10 +93,9 @@ Both steppings are signed off (run 14, as run 13). Closed at this commit:
 - Top-level testbench of ten runs, under the sign-off command's lock
   check: 100% of lines and branches, mutants
   26 of 30 and 18 of 20 in control logic. The run `passes` starts the
-  RTL from Verilator's random state with seed 1 (test plan, section 1),
-  so that a register without its reset can show at the ports: with the
-  reset of the bitmap clear's row counter removed, that run fails on the
-  empty pass's bitmap, while every run from zeros passes. Run 14 and the
+  RTL from Verilator's random state with seed 1, so that a register
+  without its reset can show at the ports, as the bitmap clear's row
+  counter does (test plan, sections 1 and 3). Run 14 and the
   releases made their bench, coverage and mutant figures with that run
   starting from zeros; CI's function checks at the commit that changed
   it give the same figures on both steppings (100% and 100%, 26 of 30
@@ -227,8 +226,7 @@ Open:
   reset that only another run or another start would show is not caught
   at RTL. The bitmap clear's row counter without its reset is caught
   with seeds 1 to 12, but a start at or below the first pass's lowest
-  bitmap row would hide it, and all ones hides it because the clear then
-  runs before the reset acts.
+  bitmap row, or all ones, would hide it (test plan, section 3).
 - The list of RVT views stands in seven scripts (`route_load.tcl` for the
   repair and final stages, B0's repair, the design figures, the hold
   classes, the skew trace, the hand-off sessions' shared procedures and
